@@ -1,0 +1,332 @@
+Satinwood-FCP interface
+=======================
+
+Satinwood-FCP receives frames and primitives from one Fibre Channel port's PCS, stores the frames in a shared
+pool of 256 cells of 128 bytes, forwards them to the crossbar, and keeps the buffer-to-buffer credit of the
+link per virtual lane. This page gives everything that is seen at the ports and registers. A testbench can be
+written from it alone. Times are in cycles of the clock named for each port group.
+
+The block is built with the parameters below. Lane fields are ``LANE_BITS`` wide.
+
+=============== ======= ==============================================================
+Parameter       Default Meaning
+=============== ======= ==============================================================
+``NUM_LANES``   8       Virtual lanes, 4 to 15
+``LANE_BITS``   3       ``$clog2(NUM_LANES)``
+``SCAN_CHAINS`` 8       Scan chains; the ports are tied low until scan insertion
+=============== ======= ==============================================================
+
+Ports
+-----
+
+Every input is sampled, and every output is driven, at the rising edge of the clock in the last column, except
+where the column says otherwise.
+
+========================= ===== ==================== ================================================
+Port                      Dir   Clock                Meaning
+========================= ===== ==================== ================================================
+``lnk_rx_valid``          in    link                 The four words on ``lnk_rx_data`` are valid
+``lnk_rx_data[127:0]``    in    link                 Four 32-bit transmission words, word k in bits 32k+31:32k
+``lnk_rx_ctrl[3:0]``      in    link                 Bit k is 1 when word k is an ordered set
+``lnk_rx_sync``           in    link                 The PCS has word synchronization
+``lnk_rdy_req``           out   link                 A credit primitive is offered
+``lnk_rdy_kind``          out   link                 0 VC_RDY, 1 BB_SCr
+``lnk_rdy_lane``          out   link                 Lane of the offered primitive
+``lnk_rdy_ack``           in    link                 The transmitter takes the offered primitive
+``lnk_reset_req``         out   link                 The block asks the port for a Link Reset
+``lnk_reset_done``        in    link                 One-cycle pulse: a Link Reset has completed
+``lnk_tx_start``          in    link                 One-cycle pulse: the local transmitter starts a frame
+``lnk_tx_lane``           in    link                 Lane of that frame
+``lnk_tx_credit[N-1:0]``  out   link                 Bit i is 1 while the partner has credit on lane i
+``lnk_rate_sel``          in    none (asynchronous)  0 selects 64GFC (``lnk64_clk``), 1 selects 32GFC
+``lnk_rate_busy``         out   none                 A rate switch is in progress
+``lnk64_clk``             in    clock                425 MHz SerDes word clock
+``lnk32_clk``             in    clock                212.5 MHz SerDes word clock
+``xbar_valid``            out   core                 A beat is offered to the crossbar
+``xbar_data[127:0]``      out   core                 Four 32-bit frame words, the first in bits 31:0
+``xbar_sof``              out   core                 First beat of a frame
+``xbar_eof``              out   core                 Last beat of a frame
+``xbar_lane``             out   core                 Lane of the beat
+``xbar_delim[2:0]``       out   core                 SOF kind on the first beat, EOF kind on the last
+``xbar_words[1:0]``       out   core                 Valid words in the beat, minus one
+``xbar_ready``            in    core                 The crossbar takes the offered beat
+``xbar_lane_ready[N-1:0]``in    core                 Bit i is 1 while the crossbar has room on lane i
+``reg_req``               in    mgmt                 Register access request
+``reg_wr``                in    mgmt                 1 write, 0 read
+``reg_addr[15:0]``        in    mgmt                 Byte address; bits 1:0 are ignored
+``reg_wdata[31:0]``       in    mgmt                 Write data
+``reg_ack``               out   mgmt                 One-cycle pulse: the access is complete
+``reg_rdata[31:0]``       out   mgmt                 Read data, valid while ``reg_ack`` is 1
+``core_clk``              in    clock                1,062.5 MHz core clock
+``mgmt_clk``              in    clock                125 MHz management clock
+``scan_clk``              in    clock                100 MHz scan clock
+``rst_core_n``            in    asynchronous         Core domain reset, active low
+``rst_lnk_n``             in    asynchronous         Link domain reset, active low
+``rst_mgmt_n``            in    asynchronous         Management domain reset, active low
+``test_mode``             in    static               1 puts ``scan_clk`` on every clock root
+``scan_en``               in    static               Scan shift enable
+``scan_in[C-1:0]``        in    scan                 Scan chain inputs
+``scan_out[C-1:0]``       out   scan                 Scan chain outputs
+========================= ===== ==================== ================================================
+
+"Link" is the link clock, which is ``lnk64_clk`` while ``lnk_rate_sel`` is 0 and ``lnk32_clk`` while it is 1.
+In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+Link receive
+------------
+
+The PCS presents four transmission words per link cycle. Word 0 is the first in time. A cycle with
+``lnk_rx_valid`` at 0 carries nothing and is skipped. Data words have their ``lnk_rx_ctrl`` bit at 0. An ordered
+set has its bit at 1 and the form below, where byte 0 is bits 7:0 of the word.
+
+=========== ======== ============ ================================================
+Ordered set Byte 0   Byte 1       Byte 2 (byte 3 is ignored)
+=========== ======== ============ ================================================
+IDLE        ``BC``   ``95``       any
+SOF         ``BC``   ``B5``       SOF kind: 0 SOFi3, 1 SOFn3, 2 SOFi2, 3 SOFn2
+EOF         ``BC``   ``F5``       EOF kind: 0 EOFn, 1 EOFt, 2 EOFni, 3 EOFa
+VC_RDY      ``BC``   ``D5``       Lane
+BB_SCs      ``BC``   ``96``       Lane
+BB_SCr      ``BC``   ``D6``       Lane
+=========== ======== ============ ================================================
+
+Any other ordered set is ignored. A primitive whose lane is ``NUM_LANES`` or more is ignored. Primitives in one
+cycle are taken in word order, so two VC_RDYs for one lane in one cycle count twice.
+
+A frame is an SOF, the frame words, and an EOF. The frame words are the 24-byte header, the payload and the CRC
+word. The lane of a frame is byte 3 of the second frame word (bits 31:24 of header word 1, the CS_CTL/priority
+byte). A frame whose lane is ``NUM_LANES`` or more is dropped and counted in ``DROP_LANE``.
+
+The CRC is CRC-32 with the polynomial ``04C11DB7``, taken over the frame words in order, most significant bit
+first, from an initial value of ``FFFFFFFF``. Run over every frame word including the CRC word, the remainder of
+a good frame is ``C704DD7B``. A frame with another remainder is forwarded with the delimiter EOFni and counted in
+``CRC_ERRORS``. The EOF kind of a good frame is passed on unchanged.
+
+The block ends a frame itself with the delimiter EOFa, and counts it in ``ABORTS``, when any of these happens
+before its EOF:
+
+- ``lnk_rx_sync`` is 0 in a valid cycle,
+- an SOF or an IDLE arrives,
+- the frame reaches 134 beats of 128 bits (2,144 bytes),
+- the link rate changes,
+- the link domain is reset.
+
+After an oversize cut the rest of the frame is discarded up to the next SOF. A frame is at least 7 words (two
+beats); a shorter one is ended with EOFa as well.
+
+Credits
+-------
+
+A credit stands for one full-size frame buffer of 17 cells. Every frame that is received takes one credit,
+whatever its length. The pool of 256 cells backs 15 credits plus the one cell that the packer holds ahead.
+
+For each lane i the block keeps:
+
+=================== =================================================================================
+Count               Meaning
+=================== =================================================================================
+``allot[i]``        Register ``LANE_CFG[i].ALLOT``, the lane's share of the 15 credits
+``granted[i]``      Credits given to the partner and not yet used by a frame
+``held[i]``         Frames of the lane that are stored and not yet freed
+``scs_count[i]``    Frames received on the lane since the last BB_SCs, modulo 2^BB_SC_N
+=================== =================================================================================
+
+A credit (one VC_RDY) is issued for lane i only while ``granted[i] + held[i] < allot[i]`` and the sum of
+``granted + held`` over all lanes is below 15. At most one credit is issued per core cycle, and lanes are served
+round robin. A lowered allotment therefore takes effect as credits come back, and the partner never holds more
+credits than the pool can back.
+
+When a frame's first word reaches the packer, one credit is taken from ``granted[i]`` if it is above zero, and
+``scs_count[i]`` is advanced. The frame is then stored, unless one of these holds, in this order:
+
+========================================== ============================== =========================
+Condition                                  Outcome                        Counter
+========================================== ============================== =========================
+Lane is ``NUM_LANES`` or more              Dropped, no credit taken       ``DROP_LANE``
+Lane disabled (``LANE_CFG[i].ENABLE`` 0)   Dropped, credit taken          ``DROP_DISABLED``
+``granted[i]`` was 0                       Dropped                        ``DROP_UNCREDITED``
+Fewer than 17 free cells, or the lane's    Dropped, credit taken          ``DROP_NO_BUFFER``
+descriptor queue is full
+========================================== ============================== =========================
+
+A stored frame adds one to ``held[i]``, and the frame's buffer is freed when its last word has been read from
+the store; ``held[i]`` then falls by one. A frame dropped with its credit taken frees that credit at once. In
+both cases the rule above returns a VC_RDY for the lane. The "no buffer" row cannot happen while the partner
+keeps to its credit. It protects the pool after a Link Reset that the partner starts while frames are held.
+
+Credit requests
+---------------
+
+Credits cross to the link domain in a request FIFO of 16 entries, and the link side offers one primitive per
+link cycle on ``lnk_rdy_req``, ``lnk_rdy_kind`` and ``lnk_rdy_lane``. This is a valid/ready handshake: a
+primitive is taken at a rising link edge where ``lnk_rdy_req`` and ``lnk_rdy_ack`` are both 1. While
+``lnk_rdy_req`` is 1 and not taken, the kind and lane hold. ``lnk_rdy_ack`` may be 1 at any time.
+
+After every 2^BB_SC_N VC_RDYs taken for one lane, the block offers a BB_SCr for that lane next, ahead of the
+lane's further VC_RDYs.
+
+From a freed buffer to ``lnk_rdy_req`` for its credit takes at most 4 core plus 4 link cycles without
+contention. The testbench measures it from the crossbar cycle that takes the frame's ``xbar_eof`` beat.
+
+Partner credits
+---------------
+
+For the local transmitter the block keeps, per lane, the credit that the partner has given: ``LANE_CFG[i].LOGIN``
+at each Link Reset completion, plus one for every VC_RDY received on the lane, minus one for every
+``lnk_tx_start`` on the lane. ``lnk_tx_credit[i]`` is 1 while this count is above zero. The count saturates at 0
+and at 31.
+
+The count of VC_RDYs received on each lane is kept modulo 2^BB_SC_N. When a BB_SCr arrives for a lane, the
+VC_RDYs lost since the last one, (2^BB_SC_N minus the count) modulo 2^BB_SC_N, are added to the lane's credit,
+and the count is cleared.
+
+BB_SCs recovery
+---------------
+
+When a BB_SCs arrives for lane i, the frames lost since the last one, (2^BB_SC_N minus ``scs_count[i]``) modulo
+2^BB_SC_N, are taken from ``granted[i]`` (not below 0), so that the grant rule returns their credits, and
+``scs_count[i]`` is cleared. The recovered credits are counted in ``BB_SCS_RECOVERED``. A BB_SCs travels
+through the frame FIFO in order with the frames, so it is always counted after the frames that came before it
+on the link. ``BB_SC_N`` is in ``LINK_CTRL`` and may be 1 to 8; 0 turns both recoveries off.
+
+Link Reset
+----------
+
+``lnk_reset_req`` is 1 when a Link Reset is wanted, the free list is loaded and no frame is held or being
+received. A Link Reset is wanted after every reset of the core or link domain, and after software writes 1 to
+``LINK_CTRL.LR_REQ``. The port then performs the Link Reset and pulses ``lnk_reset_done`` for one link cycle
+when it completes, whether the block or the partner started it. The port can pulse ``lnk_reset_done`` at any
+time; ``lnk_reset_req`` falls within 8 link cycles after the pulse.
+
+At ``lnk_reset_done``:
+
+- each lane's partner credit is set to ``LANE_CFG[i].LOGIN`` and its VC_RDY and BB_SCr counts are cleared, in
+  the link domain, at once;
+- credit primitives granted before the completion and not yet offered are discarded;
+- a marker enters the frame FIFO behind every frame received before the pulse. When the marker reaches the core,
+  ``granted[i]`` is set to ``allot[i]`` and ``scs_count[i]`` is cleared for every lane, and ``LR_REQ`` is
+  cleared. ``held[i]`` is unchanged.
+
+Frames that arrive between a reset and the Link Reset completion find ``granted`` at 0 and are dropped as
+uncredited. Software can write allotments and lane enables at any time after the free list has loaded. An
+allotment raised later is given to the partner by VC_RDYs at once, without another Link Reset.
+
+Crossbar output
+---------------
+
+A beat is taken at a rising ``core_clk`` edge where ``xbar_valid`` and ``xbar_ready`` are both 1. While
+``xbar_valid`` is 1 and the beat is not taken, every ``xbar_`` output holds. ``xbar_valid`` does not depend on
+``xbar_ready`` in the same cycle. Each frame starts with a beat with ``xbar_sof`` and ends with a beat with
+``xbar_eof`` (both on a frame of one beat, which the block never sends). ``xbar_words`` is 3 on every beat but
+the last.
+
+The beats of one lane come in order, frame by frame. Beats of different lanes interleave in units of two beats
+(one 256-bit bank word, the last unit of a frame possibly one beat). The forwarder chooses a lane round robin for
+each unit among lanes that have the unit's words stored and ``xbar_lane_ready`` at 1. A lane in store-and-forward
+mode is offered only once its frame is complete. A lane in cut-through mode is offered as soon as its next unit
+is stored. ``xbar_valid`` falls only when no lane has a unit ready.
+
+``xbar_lane_ready[i]`` stops the choice of lane i from the cycle after it is sampled 0. Beats of lane i already
+chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is
+sampled 0. The crossbar must lower ``xbar_lane_ready[i]`` while it still has room for 16 beats of lane i.
+
+Without contention a cut-through frame's first beat is at ``xbar_data`` within 5 link plus 12 core cycles of
+its SOF at ``lnk_rx_data``.
+
+Frames ended by the block, and frames with a bad CRC, are delivered with the beats that were stored and EOFa or
+EOFni on the last beat. A frame cut by a link domain reset may end with a beat that holds no new words; it is
+marked ``xbar_words`` 0.
+
+Register port
+-------------
+
+An access starts at a rising ``mgmt_clk`` edge at which ``reg_req`` is 1 and no access is in progress. The
+block answers with ``reg_ack`` at 1 for exactly one cycle, with ``reg_rdata`` valid in that cycle for a read.
+``reg_req``, ``reg_wr``, ``reg_addr`` and ``reg_wdata`` must hold until ``reg_ack``. A ``reg_req`` still at 1 in
+the cycle after ``reg_ack`` starts the next access. An access takes at most 16 mgmt cycles. Reads of unused
+addresses return 0, and writes to them and to read-only fields are ignored; both are acknowledged.
+
+The registers are in the core domain, so a management reset alone leaves traffic and settings as they are. An
+access in progress when ``rst_mgmt_n`` falls may or may not take effect, and is not acknowledged.
+
+======== ================== ====== ====================================================================
+Address  Name               Access Fields
+======== ================== ====== ====================================================================
+``0000`` ``ID``             RO     [31:16] ``FC01``, [15:8] ``NUM_LANES``, [7:0] descriptor queue depth
+``0004`` ``LINK_CTRL``      RW     [0] ``LR_REQ`` (write 1 to set; cleared at Link Reset completion),
+                                   [11:8] ``BB_SC_N`` (0 to 8; larger values are written as 8)
+``0008`` ``STATUS``         RO     [0] free list loaded, [1] ``lnk_reset_req``, [2] link domain in
+                                   reset, [15:8] free cells (255 and 256 read as 255),
+                                   [20:16] sum of ``granted + held`` over all lanes
+``0100`` ``LANE_CFG[i]``    RW     At ``0100 + 4i``. [0] ``ENABLE``, [1] ``CUT`` (1 cut-through,
+                                   0 store-and-forward), [11:8] ``ALLOT``, [19:16] ``LOGIN``
+``0200`` ``LANE_STAT[i]``   RO     At ``0200 + 4i``. [3:0] ``granted``, [11:8] ``held``,
+                                   [23:16] ``scs_count``
+``0300`` counters           RW     16-bit counters, saturating at ``FFFF``; any write clears one
+======== ================== ====== ====================================================================
+
+A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is
+acknowledged. A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, is refused
+and leaves the old value. The sum of the allotments may exceed 15; the grant rule keeps the credits given within
+the pool.
+
+======== =========================== ==========================================================
+Address  Counter                     Counts
+======== =========================== ==========================================================
+``0300`` ``RX_FRAMES``               Frames stored
+``0304`` ``TX_FRAMES``               Frames whose last beat the crossbar took
+``0308`` ``DROP_LANE``               Frames with a lane of ``NUM_LANES`` or more
+``030C`` ``DROP_DISABLED``           Frames on a disabled lane
+``0310`` ``DROP_UNCREDITED``         Frames that found ``granted`` at 0
+``0314`` ``DROP_NO_BUFFER``          Frames dropped for cells or descriptor space
+``0318`` ``CRC_ERRORS``              Frames with a bad CRC
+``031C`` ``ABORTS``                  Frames ended by the block with EOFa
+``0320`` ``BB_SCS_RECOVERED``        Credits recovered from BB_SCs
+======== =========================== ==========================================================
+
+All registers reset to 0 at a core reset, except ``ID`` and ``LR_REQ``, which resets to 1. A link domain reset
+sets ``LR_REQ`` and clears every ``ENABLE``.
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released through a synchronizer on its own clock.
+A reset pin must stay low for at least 100 ns, with every clock running. No port accepts a transfer while the
+logic behind it is in reset: ``lnk_rdy_req``, ``lnk_reset_req``, ``xbar_valid`` and ``reg_ack`` are 0, and
+``lnk_tx_credit`` is 0.
+
+================= ==========================================================================================
+Reset             Effect
+================= ==========================================================================================
+``rst_core_n``    Clears the store, the free list (reloaded in 256 core cycles), all credit counts, the
+                  registers and the counters. Frames in progress are lost. The link side drops received frames
+                  until the core is out of reset. A Link Reset is wanted afterwards.
+``rst_lnk_n``     Clears the decoder, the partner credits and the credit request output. A frame being stored
+                  is ended by the packer with EOFa; stored frames stay and are forwarded. Lanes are disabled
+                  (``ENABLE`` cleared), and a Link Reset is wanted afterwards.
+``rst_mgmt_n``    Clears the register port only. Traffic and settings are unchanged.
+================= ==========================================================================================
+
+The frame FIFO and the credit request FIFO are reset on both sides when either domain is reset, and the
+register crossing when the core or management domain is. A core reset also disables the lanes, since it clears
+``LANE_CFG``. The first access after a management reset, and the first frame or primitive after a link or core
+reset, are handled normally.
+
+Rate switch
+-----------
+
+Speed negotiation may change ``lnk_rate_sel`` at any time while both link clocks run. ``lnk_rate_busy`` rises
+within one link cycle of the change and stays 1 until the link clock runs from the newly selected source. The
+switch is done within 16 cycles of ``lnk32_clk``. While ``lnk_rate_busy`` is 1, ``lnk_rdy_req`` and
+``lnk_tx_credit`` are forced to 0, and the port makes no transfer: from the cycle in which it changes
+``lnk_rate_sel`` until ``lnk_rate_busy`` is 0 again it ignores ``lnk_rdy_req``, holds ``lnk_rdy_ack``,
+``lnk_tx_start`` and ``lnk_reset_done`` at 0, and sends nothing on ``lnk_rx_data`` (``lnk_rx_valid`` 0).
+
+No phase of the link clock at the block's link root is shorter than 1.17 ns during the switch. A frame in
+progress when the rate changes is ended with EOFa; no other frame is lost.
+
+Test
+----
+
+With ``test_mode`` at 1 every clock root takes ``scan_clk``. ``scan_en`` at 1 shifts the chains. The chains and
+the cells left off them are listed in the test notes.

@@ -1,0 +1,181 @@
+Satinwood-FCP specification
+===========================
+
+Satinwood-FCP is the receive side of one 64GFC/32GFC Fibre Channel switch port. It takes four transmission
+words per link cycle from the PCS, delimits and checks frames, stores them in a pool of 256 cells of 128 bytes,
+and forwards them to the crossbar one 128-bit beat per core cycle. It grants buffer-to-buffer credit per virtual
+lane and tracks the partner's credit for the local transmitter. What is seen at the ports and registers is in
+the interface page; this page describes how the block is built. The credit scheme follows the virtual-channel
+flow control of SpaceFibre (*SpaceFibre virtual channels and flow control*, flow control section), in which a
+receiver returns one credit per freed buffer.
+
+Clocks and domains
+------------------
+
+========== =========== ================= =====================================================================
+Clock      Period      Root              Contents
+========== =========== ================= =====================================================================
+core_clk   941.18 ps   test mux          FIFO read sides, packer, store, descriptors, credits, forwarding,
+                                         crossbar output, register file
+link       2,352.9 ps  rate mux, then    decoder, partner credits, credit request output, FIFO write sides
+           or 4,705.9  test mux
+mgmt_clk   8 ns        test mux          register port handshake
+scan_clk   10 ns       every test mux    shift
+========== =========== ================= =====================================================================
+
+The rate mux selects ``lnk64_clk`` or ``lnk32_clk`` without glitches. Each input clock has its own enable
+register pair. A change of ``lnk_rate_sel`` first clears the old clock's enable, at a falling edge of the old
+clock, and only once that is seen on the new clock sets the new clock's enable, again at a falling edge. The
+output is ``NAND(NAND(clk64, en64), NAND(clk32, en32))``, so rise and fall pass through the same number of
+inverting stages. The test muxes have the same two-level NAND form, with ``test_mode`` as a static select.
+
+``lnk_rate_busy`` is the exclusive OR of ``lnk_rate_sel`` and the rate in effect, which is the register that
+sets the new enable. It rises as soon as the pin changes and falls once the new clock runs.
+
+Resets
+------
+
+Each reset pin has a synchronizer in every domain that must see it. The synchronizer clears two registers
+asynchronously and releases them through the clock. Two more registers, without asynchronous reset, follow it,
+so that the assertion as well as the release reaches the domain's logic at a clock edge. The domain's logic uses
+that output as a synchronous reset.
+
+========================== ============ ==========================================================
+Reset                      Domain       Resets
+========================== ============ ==========================================================
+``rst_core_n``             core         everything in the core domain
+``rst_core_n``             link         link side of both FIFOs
+``rst_core_n``             mgmt         register port handshake
+``rst_lnk_n``              link         everything in the link domain
+``rst_lnk_n``              core         core side of both FIFOs; packer closes its open frame
+``rst_mgmt_n``             mgmt         register port
+``rst_mgmt_n``             core         core side of the register handshake
+========================== ============ ==========================================================
+
+Because every reset pin stays low for at least 100 ns, both sides of a crossing are in reset together for a
+while, and either side may come out first. The side still in reset holds its pointer and its synchronized copy
+of the other pointer at 0, so the two agree once both are out.
+
+Data flow
+---------
+
+The decoder registers the four words, classifies them, aligns the frame words so that the first word after the
+SOF lands in word 0, checks the CRC over 128 bits per cycle, and writes 128-bit beats into the frame FIFO. BB_SCs
+primitives and Link Reset completions travel through the same FIFO as markers, in order with the frames.
+VC_RDY and BB_SCr go to the partner credit counters in the link domain.
+
+On the core side the FIFO is read whenever it is not empty, so it never holds back the link. The packer pairs
+beats into 256-bit bank words and writes cell word w of a cell to bank 0, 2, 1 and 3 for w = 0, 1, 2 and 3. It
+takes a cell from the free list every four bank words, links cells in the next-cell memory, writes the lane's
+descriptor at the first beat and completes it at the last.
+
+The forwarder keeps read state for one frame per lane. Every two core cycles it chooses a lane round robin and
+reads one bank word into a two-entry read-ahead buffer. The crossbar output serializes each bank word into two
+beats. A bank write has priority over a read in the same cycle, so a read can slip by a cycle. The read-ahead
+buffer hides that slip, because consecutive reads of a frame alternate between the bank pairs (banks 0 and 1,
+banks 2 and 3).
+
+Memories
+--------
+
+============== ================== ===================================================================
+Instance       Macro              Word
+============== ================== ===================================================================
+``u_bank0..3`` fakeram7_256x256   256 bits of frame data, address = cell
+``u_next``     fakeram7_256x32    [7:0] next cell, [8] last cell of its frame, [11:9] beats in the
+                                  cell minus one, [13:12] valid words in the last beat minus one;
+                                  [31:14] written as 0
+``u_free``     fakeram7_256x32    [7:0] a free cell number; [31:8] written as 0
+``u_desc``     fakeram7_64x28     [7:0] head cell, [17:8] length in beats, [20:18] SOF kind,
+                                  [23:21] EOF kind, [24] CRC good; [27:25] written as 0
+============== ================== ===================================================================
+
+The descriptor memory holds one circular queue per lane, of 64 / ``NUM_LANES`` entries rounded down, at base
+lane × depth. The free list is a circular list of cell numbers, loaded with cells 0 to 255 after a core reset.
+
+The kit's models of these macros OR each write into the old word, and fakeram7_64x28 ships no model, so the
+project has its own models in ``rtl/macros``. They overwrite on write and give read data in the cycle after a
+read access; the output holds otherwise. Every read is captured in a register in the next cycle.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl``. Wrappers hide the kit cells and macros.
+
+========================== ====== ========================================================================
+Module                     Domain Function
+========================== ====== ========================================================================
+``fcp_top``                all    port list, clocks, resets, unit wiring
+``fcp_clk_rate_mux``       link   glitch-free rate mux and ``lnk_rate_busy``
+``fcp_clk_test_mux``       all    ``scan_clk`` selection on each root
+``fcp_reset_sync``         all    reset synchronizer with two more stages
+``fcp_sync_bit``           all    two-register bit synchronizer
+``fcp_clk_gate``           all    ICG wrapper, test enable on ``scan_en``
+``fcp_sram_256x256``       core   bank wrapper
+``fcp_sram_256x32``        core   next-cell and free-list wrapper
+``fcp_sram_64x28``         core   descriptor wrapper
+``fcp_os_decoder``         link   classify, align, cut, frame FIFO writes
+``fcp_crc32_d128``         link   CRC-32 over 1 to 4 words
+``fcp_partner_credit``     link   partner credits and BB_SCr recovery
+``fcp_rdy_out``            link   credit request output with BB_SCr insertion
+``fcp_async_fifo``         both   Gray-pointer FIFO, used for frames and credit requests
+``fcp_cfg_cross``          both   login values, BB_SC_N and the Link Reset request to the link domain
+``fcp_packer``             core   bank words, cells, descriptors, accept or drop
+``fcp_free_list``          core   free list on ``u_free``
+``fcp_desc_queues``        core   per-lane descriptor queues on ``u_desc``
+``fcp_forward``            core   per-lane read state, lane arbiter, bank reads, read-ahead
+``fcp_xbar_out``           core   pair select, serializer, output register and skid buffer
+``fcp_credit_mgr``         core   granted, held, BB_SCs counts and the credit arbiter
+``fcp_rr_arbiter``         core   round-robin arbiter
+``fcp_regfile``            core   registers and counters
+``fcp_reg_port``           mgmt   register port handshake and its crossing
+========================== ====== ========================================================================
+
+Internal interfaces
+-------------------
+
+Frame FIFO entry, written by the decoder and read in the core:
+
+============ ========== =====================================================================
+Field        Width      Meaning
+============ ========== =====================================================================
+``kind``     2          0 frame beat, 1 BB_SCs marker, 2 Link Reset completion marker
+``lane``     LANE_BITS  lane of the frame or of the BB_SCs
+``bad_lane`` 1          the frame's lane field is ``NUM_LANES`` or more (frame beats)
+``first``    1          first beat of the frame
+``last``     1          last beat of the frame
+``words``    2          valid words in the beat minus one
+``sof``      3          SOF kind (first beat)
+``eof``      3          EOF kind as delivered (last beat): the received kind, EOFni for a bad
+                        CRC, EOFa for a cut
+``crc_ok``   1          CRC good (last beat)
+``cut``      3          cause of an EOFa set by the decoder (last beat): 1 sync, 2 oversize,
+                        3 early SOF or IDLE or short frame, 4 rate change, 0 otherwise
+``data``     128        frame words, word 0 in bits 31:0
+============ ========== =====================================================================
+
+The core pops the FIFO in every cycle in which it is not empty. The packer takes the frame beats and the credit
+manager the markers.
+
+Packer to credit manager, one cycle pulses:
+
+================= =================================================================
+Signal            Meaning
+================= =================================================================
+``alloc_valid``   a first beat with a valid lane was taken
+``alloc_lane``    its lane
+``alloc_store``   the frame is stored (``held`` rises)
+``rel_valid``     the forwarder freed a frame's buffer (``held`` falls)
+``rel_lane``      its lane
+================= =================================================================
+
+Credit manager to packer: ``credit_avail[i]`` (``granted[i]`` above 0). Register file to all:
+``cfg_enable[i]``, ``cfg_cut[i]``, ``cfg_allot[i]``, ``cfg_login[i]``, ``cfg_bb_sc_n``. The credit manager
+pushes ``{epoch, lane}`` into the credit request FIFO. ``epoch`` toggles at each Link Reset marker in the core,
+and the link side toggles its own copy at ``lnk_reset_done``; the link side discards requests whose epoch
+differs from its own, which are the credits granted before the completion.
+
+Floorplan
+---------
+
+The floorplan, the power grid and the clock trees are described in the physical design page.
