@@ -247,7 +247,9 @@ the cycle after ``reg_ack`` starts the next access. An access takes at most 16 m
 addresses return 0, and writes to them and to read-only fields are ignored; both are acknowledged.
 
 The registers are in the core domain, so a management reset alone leaves traffic and settings as they are. An
-access in progress when ``rst_mgmt_n`` falls may or may not take effect, and is not acknowledged.
+access in progress when ``rst_mgmt_n`` or ``rst_core_n`` falls may or may not take effect. Its ``reg_ack`` can
+still come within 4 mgmt cycles of the pin falling, because the reset reaches the port through its
+synchronizer, and never later.
 
 ======== ================== ====== ====================================================================
 Address  Name               Access Fields
@@ -260,15 +262,16 @@ Address  Name               Access Fields
                                    [20:16] sum of ``granted + held`` over all lanes
 ``0100`` ``LANE_CFG[i]``    RW     At ``0100 + 4i``. [0] ``ENABLE``, [1] ``CUT`` (1 cut-through,
                                    0 store-and-forward), [11:8] ``ALLOT``, [19:16] ``LOGIN``
-``0200`` ``LANE_STAT[i]``   RO     At ``0200 + 4i``. [3:0] ``granted``, [11:8] ``held``,
-                                   [23:16] ``scs_count``
+``0200`` ``LANE_STAT[i]``   RO     At ``0200 + 4i``. [3:0] ``granted``, [11:8] ``held`` (saturating
+                                   at 15), [23:16] ``scs_count``
 ``0300`` counters           RW     16-bit counters, saturating at ``FFFF``; any write clears one
 ======== ================== ====== ====================================================================
 
 A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is
-acknowledged. A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, is refused
-and leaves the old value. The sum of the allotments may exceed 15; the grant rule keeps the credits given within
-the pool.
+acknowledged. A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that
+would take the sum of the allotments above 15, is refused and leaves the old value. Each refusal applies to its
+field alone; the other fields of the write are taken. Because the sum stays within 15, a Link Reset completion,
+which sets ``granted`` to the allotment, never gives the partner more than the pool backs.
 
 ======== =========================== ==========================================================
 Address  Counter                     Counts
@@ -279,8 +282,8 @@ Address  Counter                     Counts
 ``030C`` ``DROP_DISABLED``           Frames on a disabled lane
 ``0310`` ``DROP_UNCREDITED``         Frames that found ``granted`` at 0
 ``0314`` ``DROP_NO_BUFFER``          Frames dropped for cells or descriptor space
-``0318`` ``CRC_ERRORS``              Frames with a bad CRC
-``031C`` ``ABORTS``                  Frames ended by the block with EOFa
+``0318`` ``CRC_ERRORS``              Frames ended by an EOF from the link with a bad CRC
+``031C`` ``ABORTS``                  Frames ended by the block with EOFa, stored or not
 ``0320`` ``BB_SCS_RECOVERED``        Credits recovered from BB_SCs
 ======== =========================== ==========================================================
 

@@ -128,7 +128,9 @@ Module                     Domain Function
 ``fcp_credit_mgr``         core   granted, held, BB_SCs counts and the credit arbiter
 ``fcp_rr_arbiter``         core   round-robin arbiter
 ``fcp_regfile``            core   registers and counters
-``fcp_reg_port``           mgmt   register port handshake and its crossing
+``fcp_reg_port``           mgmt   register port handshake, management side
+``fcp_reg_core``           core   register handshake, core side
+``fcp_datapath``           core   packer, free list, descriptors, forwarder and output, with their memory ports
 ========================== ====== ========================================================================
 
 Internal interfaces
