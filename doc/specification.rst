@@ -69,9 +69,12 @@ beats into 256-bit bank words and writes cell word w of a cell to bank 0, 2, 1 a
 takes a cell from the free list every four bank words, links cells in the next-cell memory, writes the lane's
 descriptor at the first beat and completes it at the last.
 
-The forwarder keeps read state for one frame per lane. Every two core cycles it chooses a lane round robin and
-reads one bank word into a two-entry read-ahead buffer. The crossbar output serializes each bank word into two
-beats. A bank write has priority over a read in the same cycle, so a read can slip by a cycle. The read-ahead
+The forwarder keeps read state for one frame per lane, with up to two fetched descriptors and the next-cell
+pointer. For each bank word it chooses a lane round robin and reads the word into a two-entry read-ahead buffer
+in the crossbar output, which serializes each bank word into two beats. A lane may be chosen in consecutive
+cycles, because a frame with an odd number of beats ends with a one-beat unit, and a strict two-cycle slot
+would then lose an output cycle. The descriptor carries the last beat's word count, so that a one-cell frame
+starts without a second, dependent read of the next-cell memory. A bank write has priority over a read in the same cycle, so a read can slip by a cycle. The read-ahead
 buffer hides that slip, because consecutive reads of a frame alternate between the bank pairs (banks 0 and 1,
 banks 2 and 3).
 
@@ -86,8 +89,9 @@ Instance       Macro              Word
                                   cell minus one, [13:12] valid words in the last beat minus one;
                                   [31:14] written as 0
 ``u_free``     fakeram7_256x32    [7:0] a free cell number; [31:8] written as 0
-``u_desc``     fakeram7_64x28     [7:0] head cell, [17:8] length in beats, [20:18] SOF kind,
-                                  [23:21] EOF kind, [24] CRC good; [27:25] written as 0
+``u_desc``     fakeram7_64x28     [7:0] head cell, [17:8] length in beats ([17:16] always 0),
+                                  [20:18] SOF kind, [23:21] EOF kind, [24] CRC good, [26:25] valid
+                                  words in the last beat minus one; [27] written as 0
 ============== ================== ===================================================================
 
 The descriptor memory holds one circular queue per lane, of 64 / ``NUM_LANES`` entries rounded down, at base
