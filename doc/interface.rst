@@ -319,11 +319,13 @@ Rate switch
 -----------
 
 Speed negotiation may change ``lnk_rate_sel`` at any time while both link clocks run. ``lnk_rate_busy`` rises
-within one link cycle of the change and stays 1 until the link clock runs from the newly selected source. The
-switch is done within 16 cycles of ``lnk32_clk``. While ``lnk_rate_busy`` is 1, ``lnk_rdy_req`` and
-``lnk_tx_credit`` are forced to 0, and the port makes no transfer: from the cycle in which it changes
-``lnk_rate_sel`` until ``lnk_rate_busy`` is 0 again it ignores ``lnk_rdy_req``, holds ``lnk_rdy_ack``,
-``lnk_tx_start`` and ``lnk_reset_done`` at 0, and sends nothing on ``lnk_rx_data`` (``lnk_rx_valid`` 0).
+with the change and stays 1 until the link clock runs from the newly selected source. The
+switch is done within 16 cycles of ``lnk32_clk``. The link clock of the block stops for part of that time, and
+its outputs hold their last values. The port therefore makes no transfer from the cycle in which it changes
+``lnk_rate_sel`` until ``lnk_rate_busy`` is 0 again: it ignores ``lnk_rdy_req`` and ``lnk_tx_credit``, holds
+``lnk_rdy_ack``, ``lnk_tx_start`` and ``lnk_reset_done`` at 0, and sends nothing on ``lnk_rx_data``
+(``lnk_rx_valid`` 0). ``lnk_rate_busy`` is a combinational output of ``lnk_rate_sel`` and the rate mux, so the
+port sees it rise in the same cycle as its own change.
 
 No phase of the link clock at the block's link root is shorter than 1.17 ns during the switch. A frame in
 progress when the rate changes is ended with EOFa; no other frame is lost.

@@ -29,8 +29,10 @@ clock, and only once that is seen on the new clock sets the new clock's enable, 
 output is ``NAND(NAND(clk64, en64), NAND(clk32, en32))``, so rise and fall pass through the same number of
 inverting stages. The test muxes have the same two-level NAND form, with ``test_mode`` as a static select.
 
-``lnk_rate_busy`` is the exclusive OR of ``lnk_rate_sel`` and the rate in effect, which is the register that
-sets the new enable. It rises as soon as the pin changes and falls once the new clock runs.
+``lnk_rate_busy`` is the exclusive OR of ``lnk_rate_sel`` and the rate as the link domain sees it, which is the
+decoder's synchronized copy of the 32GFC enable. It rises as soon as the pin changes, and falls two cycles after
+the new clock runs, once the decoder has cut the frame that was open. A frame that the port starts after the
+fall is never taken for the frame in flight.
 
 Resets
 ------
