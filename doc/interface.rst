@@ -11,8 +11,8 @@ The block is built with the parameters below. Lane fields are ``LANE_BITS`` wide
 =============== ======= ==============================================================
 Parameter       Default Meaning
 =============== ======= ==============================================================
-``NUM_LANES``   8       Virtual lanes, 4 to 15
-``LANE_BITS``   3       ``$clog2(NUM_LANES)``
+``NUM_LANES``   15      Virtual lanes, 4 to 15
+``LANE_BITS``   4       ``$clog2(NUM_LANES)``
 ``SCAN_CHAINS`` 8       Scan chains; the ports are tied low until scan insertion
 =============== ======= ==============================================================
 
@@ -152,7 +152,7 @@ descriptor queue is full
 A stored frame adds one to ``held[i]``, and the frame's buffer is freed when its last word has been read from
 the store; ``held[i]`` then falls by one. A frame dropped with its credit taken frees that credit at once. In
 both cases the rule above returns a VC_RDY for the lane. The "no buffer" row cannot happen while the partner
-keeps to its credit. It protects the pool after a Link Reset that the partner starts while frames are held.
+keeps to its credit; it protects the pool from one that does not.
 
 Credit requests
 ---------------
@@ -160,7 +160,8 @@ Credit requests
 Credits cross to the link domain in a request FIFO of 16 entries, and the link side offers one primitive per
 link cycle on ``lnk_rdy_req``, ``lnk_rdy_kind`` and ``lnk_rdy_lane``. This is a valid/ready handshake: a
 primitive is taken at a rising link edge where ``lnk_rdy_req`` and ``lnk_rdy_ack`` are both 1. While
-``lnk_rdy_req`` is 1 and not taken, the kind and lane hold. ``lnk_rdy_ack`` may be 1 at any time.
+``lnk_rdy_req`` is 1 and not taken, the kind and lane hold, except that a Link Reset completion withdraws it.
+``lnk_rdy_ack`` may be 1 at any time outside a Link Reset exchange.
 
 After every 2^BB_SC_N VC_RDYs taken for one lane, the block offers a BB_SCr for that lane next, ahead of the
 lane's further VC_RDYs.
@@ -195,21 +196,31 @@ Link Reset
 ``lnk_reset_req`` is 1 when a Link Reset is wanted, the free list is loaded and no frame is held or being
 received. A Link Reset is wanted after every reset of the core or link domain, and after software writes 1 to
 ``LINK_CTRL.LR_REQ``. The port then performs the Link Reset and pulses ``lnk_reset_done`` for one link cycle
-when it completes, whether the block or the partner started it. The port can pulse ``lnk_reset_done`` at any
-time; ``lnk_reset_req`` falls within 8 link cycles after the pulse.
+when it completes, whether the block or the partner started it. ``lnk_reset_req`` falls within 8 link cycles
+after the pulse.
+
+The port advertises a login BB_Credit of 0 on every lane, so that after every Link Reset the partner's credit
+for this block is 0, and the block then gives credit with VC_RDYs up to each allotment. While ``LR_REQ`` is 1
+the block gives no credit.
 
 At ``lnk_reset_done``:
 
 - each lane's partner credit is set to ``LANE_CFG[i].LOGIN`` and its VC_RDY and BB_SCr counts are cleared, in
   the link domain, at once;
-- credit primitives granted before the completion and not yet offered are discarded;
+- a primitive offered on ``lnk_rdy_req`` and not yet taken is withdrawn, and credit primitives granted before
+  the completion and not yet offered are discarded;
 - a marker enters the frame FIFO behind every frame received before the pulse. When the marker reaches the core,
-  ``granted[i]`` is set to ``allot[i]`` and ``scs_count[i]`` is cleared for every lane, and ``LR_REQ`` is
-  cleared. ``held[i]`` is unchanged.
+  ``granted[i]`` and ``scs_count[i]`` are cleared for every lane, and ``LR_REQ`` is cleared. ``held[i]`` is
+  unchanged, so the grant rule gives the partner ``allot[i] - held[i]`` credits and never more than the pool.
+
+The port must hold ``lnk_rdy_ack`` at 0 from the moment it sends LR or LRR until ``lnk_reset_done``, and must
+space ``lnk_reset_done`` pulses at least 32 link cycles apart. A lane whose outstanding credits have all been
+lost (every frame and every VC_RDY in flight) cannot be recovered by BB_SC, which needs further traffic on the
+lane; it is recovered by the next Link Reset, which the partner starts after its credit time-out.
 
 Frames that arrive between a reset and the Link Reset completion find ``granted`` at 0 and are dropped as
-uncredited. Software can write allotments and lane enables at any time after the free list has loaded. An
-allotment raised later is given to the partner by VC_RDYs at once, without another Link Reset.
+uncredited. Software can write allotments and lane enables at any time after the free list has loaded; an
+allotment raised after the completion is given to the partner by VC_RDYs at once.
 
 Crossbar output
 ---------------
@@ -270,8 +281,7 @@ Address  Name               Access Fields
 A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is
 acknowledged. A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that
 would take the sum of the allotments above 15, is refused and leaves the old value. Each refusal applies to its
-field alone; the other fields of the write are taken. Because the sum stays within 15, a Link Reset completion,
-which sets ``granted`` to the allotment, never gives the partner more than the pool backs.
+field alone; the other fields of the write are taken.
 
 ======== =========================== ==========================================================
 Address  Counter                     Counts

@@ -31,6 +31,7 @@ module tb_credit_mgr;
   logic [NUM_LANES-1:0][3:0] cfg_allot = '0;
   logic [3:0]                cfg_bb_sc_n = '0;
   logic                      lnk_rst_seen = 1'b0;
+  logic                      lr_pending = 1'b0;
   logic                      crq_full = 1'b0;
   logic                      crq_push;
   crq_entry_t                crq_data;
@@ -62,6 +63,7 @@ module tb_credit_mgr;
     .cfg_allot           (cfg_allot),
     .cfg_bb_sc_n         (cfg_bb_sc_n),
     .lnk_rst_seen        (lnk_rst_seen),
+    .lr_pending          (lr_pending),
     .crq_full            (crq_full),
     .crq_push            (crq_push),
     .crq_data            (crq_data),
@@ -292,7 +294,7 @@ module tb_credit_mgr;
           end
         end
       end
-      could = could && sum < POOL_CREDITS && space && !lnk_rst_seen && !lr_mark;
+      could = could && sum < POOL_CREDITS && space && !lnk_rst_seen && !lr_pending && !lr_mark;
       quiet = check_quiet && (cycle - last_marker) > QUIET && mode != MODE_IDLE;
       if (quiet) begin
         quiet_cycles++;
@@ -332,7 +334,7 @@ module tb_credit_mgr;
         after = m_granted[i] - take[i];
         g = (grant_now && grant_lane_now == i) ? 1 : 0;
         if (lr_mark) begin
-          next_granted[i] = int'(cfg_allot[i]);
+          next_granted[i] = 0;
         end else if (m_rec_b_valid && m_rec_b_lane == i) begin
           k = (after < m_rec_b_lost) ? after : m_rec_b_lost;
           m_rec_c_count = k;
@@ -390,7 +392,7 @@ module tb_credit_mgr;
       // Link Reset completion as the partner sees it
       if (lr_mark && mode == MODE_PARTNER) begin
         for (int i = 0; i < NUM_LANES; i++) begin
-          p_credit[i] = int'(cfg_allot[i]);
+          p_credit[i] = 0;
         end
       end
 
@@ -728,12 +730,11 @@ module tb_credit_mgr;
     end
     $display("  before the marker: pool total %0d, lane 0 held %0d", pool_sum(), m_held[0]);
 
-    // The completion raises every lane to its allotment
-    check_pool_bound = 1'b0;
+    // The completion clears every lane's granted count and keeps the held frames
     inject_lr = 1'b1;
     wait_cycles(4);
     for (int i = 0; i < NUM_LANES; i++) begin
-      if (m_granted[i] != 3 || m_held[i] != held_before[i] || m_scs[i] != 0) begin
+      if (m_granted[i] != 0 || m_held[i] != held_before[i] || m_scs[i] != 0) begin
         fail($sformatf("lane %0d after the marker: granted %0d held %0d", i, m_granted[i], m_held[i]));
       end
     end
