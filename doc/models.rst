@@ -178,8 +178,14 @@ C8      a lane whose outstanding credit is all lost is never       CX9
 The pipeline model found no hazard of its own under the choices listed below. CX10 shows why one of them has
 to be written down.
 
-Proposed specification changes
-------------------------------
+Specification changes
+---------------------
+
+The interface page now carries C1, C2, C4, C5, C7 and C8. C6 holds in the design as built: the credit manager
+keeps a granted request in its holding register until the FIFO takes it, and grants nothing meanwhile. C3 was
+not taken. In the design both epoch copies are cleared whenever either domain is reset, since the credit request
+FIFO's two sides and the credit manager are reset together, so the inverted epochs of CX4, which come from a
+reset of one copy alone, cannot arise; the ``reset_core`` and ``reset_link`` bench runs cover it.
 
 C1
    At the Link Reset marker ``granted[i]`` is set to 0 for every lane, not to ``allot[i]``. The port
