@@ -6,7 +6,9 @@ import os
 import random
 import sys
 
-NUM_LANES = 8
+NUM_LANES = 15
+LANE_BITS = (NUM_LANES - 1).bit_length()
+LANE_SPAN = 1 << LANE_BITS
 POOL_CREDITS = 15
 CELLS = 256
 BEATS_PER_CELL = 8
@@ -41,6 +43,21 @@ OUT_CUT = 2
 OUT_DROP_LANE = 3
 
 INDEX_MAGIC = 0xFC01
+
+# positions in the scenario file, one slot of 16 per set of lane counts
+SCENARIO_LINES = 128
+LANE_SLOT = 16
+SCN_BURST_CYCLES = 1
+SCN_LOSS1_CYCLES = 2
+SCN_LOSS2_CYCLES = 3
+SCN_BURST_COUNTS = 16
+SCN_LOSS1_COUNTS = 32
+SCN_LOSS2_COUNTS = 48
+SCN_HELD_DROPS = 64
+SCN_HELD_DROP_INDEX = 65
+SCN_HELD_STORED = 66
+SCN_R5_PEAK = 72
+SCN_R7_CELLS = 73
 
 
 # CRC-32, most significant bit first
@@ -96,6 +113,28 @@ def bb_scs(lane):
 
 def bb_scr(lane):
     return ordered_set(OS_BB_SCR, lane)
+
+
+# Lane allotments
+
+def allot_pattern(value=0, first=0, count=0):
+    """value on lanes first to first+count-1 while the pool lasts, the rest spread over the other lanes, lowest first."""
+    allot = [0] * NUM_LANES
+    rest = POOL_CREDITS
+    for lane in range(first, first + count):
+        allot[lane] = min(value, rest, DESC_DEPTH)
+        rest -= allot[lane]
+    others = [lane for lane in range(NUM_LANES) if not first <= lane < first + count]
+    for k, lane in enumerate(others):
+        allot[lane] = min(rest // len(others) + (1 if k < rest % len(others) else 0), DESC_DEPTH)
+    return allot
+
+
+# every lane carries traffic
+ALLOT_BASE = allot_pattern()
+
+# R5: one lane at the queue depth, the others at the spread rest
+ALLOT_R5 = allot_pattern(DESC_DEPTH, 0, 1)
 
 
 # Frame construction
@@ -307,9 +346,18 @@ class CreditManager:
         return recovered
 
     def link_reset_marker(self):
+        """The partner's login credit is 0, so the grant rule gives each lane its allotment less the frames held."""
         for lane in range(self.lanes):
-            self.granted[lane] = self.allot[lane]
+            self.granted[lane] = 0
             self.scs_count[lane] = 0
+
+    def grant_all(self):
+        granted = []
+        lane = self.grant()
+        while lane is not None:
+            granted.append(lane)
+            lane = self.grant()
+        return granted
 
 
 # Partner credit of the local transmitter
@@ -437,7 +485,7 @@ def build_library(seed=20261220):
         add(lane, 0, cut_at=5, note="short")
         add(lane, 0, cut_at=6, note="short")
         add(lane, 40, note="long_for_cut")
-    for lane_byte in (NUM_LANES, 0x0F, 0xC3):
+    for lane_byte in (NUM_LANES, LANE_SPAN, 0xC3):
         add(lane_byte, 4, note="bad_lane")
     return frames
 
@@ -476,8 +524,8 @@ def scenario_recovery_burst():
     stream = [
         (vc_rdy(3), 1), (vc_rdy(3), 1), (bb_scr(3), 1), (vc_rdy(5), 1),
         (vc_rdy(5), 1), (bb_scr(5), 1), (vc_rdy(1), 1), (idle(), 1),
-        (vc_rdy(1), 1), (bb_scr(1), 1), (vc_rdy(1), 1), (vc_rdy(9), 1),
-        (bb_scs(12), 1), (vc_rdy(6), 1), (idle(), 1), (idle(), 1),
+        (vc_rdy(1), 1), (bb_scr(1), 1), (vc_rdy(1), 1), (vc_rdy(LANE_SPAN + 2), 1),
+        (bb_scs(NUM_LANES), 1), (vc_rdy(6), 1), (vc_rdy(NUM_LANES), 1), (idle(), 1),
     ]
     return link_cycles(stream)
 
@@ -510,22 +558,30 @@ def expected_tx_counts(cycles, login, bb_sc_n):
 
 
 def scenario_held_link_reset(library, held_frames, sent_frames, allot):
-    """Frames held, then a Link Reset by the partner and full-size frames on every credit."""
+    """Frames held on every credit, a Link Reset by the partner, then full-size frames on every credit."""
     manager = CreditManager()
     manager.allot = list(allot)
     manager.enable = [True] * NUM_LANES
     manager.link_reset_marker()
+    manager.grant_all()
     for index in held_frames:
         frame = library[index]
         lane = frame_lane(frame.words)
         assert manager.arrive(lane, cells_of(-(-len(frame.words) // 4))) == "stored"
     manager.link_reset_marker()
+    assert not manager.grant_all(), "credit issued while held frames fill the allotment"
+
+    # the held frames drain, and each freed buffer returns its credit
+    for index in held_frames:
+        frame = library[index]
+        manager.release(frame_lane(frame.words), cells_of(-(-len(frame.words) // 4)))
+    manager.grant_all()
     outcomes = []
     for index in sent_frames:
         frame = library[index]
         lane = frame_lane(frame.words)
         outcomes.append(manager.arrive(lane, cells_of(-(-len(frame.words) // 4))))
-    assert manager.grant() is None, "credit issued while held frames exceed the allotment"
+    assert manager.free_cells >= 0 and not manager.grant_all()
     return outcomes
 
 
@@ -553,26 +609,27 @@ def write_hex(path, values, digits, comment=""):
 
 def scenario_values(library):
     """Scalar expectations read by the testbench, at fixed positions."""
-    values = [0] * 64
+    assert NUM_LANES <= LANE_SLOT
+    values = [0] * SCENARIO_LINES
     values[0] = INDEX_MAGIC
 
     # recovery burst, BB_SC_N = 1, login 2 on every lane
     login = [2] * NUM_LANES
     counts = expected_tx_counts(scenario_recovery_burst(), login, 1)
     for lane in range(NUM_LANES):
-        values[8 + lane] = counts[lane]
+        values[SCN_BURST_COUNTS + lane] = counts[lane]
 
     # loss on lane 2 with BB_SC_N of 1 and 2, login 1
-    for slot, bb_sc_n in ((16, 1), (24, 2)):
+    for slot, bb_sc_n in ((SCN_LOSS1_COUNTS, 1), (SCN_LOSS2_COUNTS, 2)):
         counts = expected_tx_counts(scenario_recovery_loss(bb_sc_n), [1] * NUM_LANES, bb_sc_n)
         for lane in range(NUM_LANES):
             values[slot + lane] = counts[lane]
-    values[1] = len(scenario_recovery_burst())
-    values[2] = len(scenario_recovery_loss(1))
-    values[3] = len(scenario_recovery_loss(2))
+    values[SCN_BURST_CYCLES] = len(scenario_recovery_burst())
+    values[SCN_LOSS1_CYCLES] = len(scenario_recovery_loss(1))
+    values[SCN_LOSS2_CYCLES] = len(scenario_recovery_loss(2))
 
     # Link Reset with frames held
-    allot = [2, 2, 2, 2, 2, 2, 2, 1]
+    allot = ALLOT_BASE
     held = [workload_lane_ids(library, lane)[0] for lane in range(NUM_LANES) for _ in range(allot[lane])]
     full = [i for i, f in enumerate(library) if f.note == "workload" and len(f.words) == 535]
     sent = []
@@ -580,29 +637,39 @@ def scenario_values(library):
         lane_full = [i for i in full if frame_lane(library[i].words) == lane]
         sent += [lane_full[k % len(lane_full)] for k in range(allot[lane])]
     outcomes = scenario_held_link_reset(library, held, sent, allot)
-    values[32] = outcomes.count("drop_no_buffer")
-    values[33] = outcomes.index("drop_no_buffer") if "drop_no_buffer" in outcomes else 0xFF
-    values[34] = outcomes.count("stored")
+    values[SCN_HELD_DROPS] = outcomes.count("drop_no_buffer")
+    values[SCN_HELD_DROP_INDEX] = outcomes.index("drop_no_buffer") if "drop_no_buffer" in outcomes else 0xFF
+    values[SCN_HELD_STORED] = outcomes.count("stored")
 
     # R5: partner never holds more than the pool backs
-    values[40] = r5_peak_outstanding()
+    values[SCN_R5_PEAK] = r5_peak_outstanding()
 
     # R7: cells in use at the peak
-    values[41] = r7_peak_cells(library)
+    values[SCN_R7_CELLS] = r7_peak_cells(library)
     return values
 
 
 def r5_peak_outstanding():
     manager = CreditManager()
-    manager.allot = [8, 1, 1, 1, 1, 1, 1, 1]
+    manager.allot = list(ALLOT_R5)
     manager.enable = [True] * NUM_LANES
     manager.link_reset_marker()
+    manager.grant_all()
+
+    # the other lanes spend their credits with the crossbar stalled
+    for lane in range(1, NUM_LANES):
+        while manager.granted[lane]:
+            assert manager.arrive(lane, MAX_FRAME_CELLS) == "stored"
+
+    # lane 0 lowered while the partner holds its credits, lane 1 raised
     manager.allot[0] = 1
-    manager.allot[1] = 8
+    manager.allot[1] = DESC_DEPTH
+    assert sum(manager.allot) <= POOL_CREDITS
     peak = manager.outstanding()
     for _ in range(32):
         manager.grant()
         peak = max(peak, manager.outstanding())
+
     # partner spends every credit while the crossbar holds them
     for lane in range(NUM_LANES):
         while manager.granted[lane]:
@@ -624,19 +691,20 @@ def r5_peak_outstanding():
 
 def r7_peak_cells(library):
     manager = CreditManager()
-    manager.allot = [2, 2, 2, 2, 2, 2, 2, 1]
+    manager.allot = list(ALLOT_BASE)
     manager.enable = [True] * NUM_LANES
     manager.link_reset_marker()
-    full = [i for i, f in enumerate(library) if f.note == "workload" and len(f.words) == 535]
+    manager.grant_all()
     used = 0
     count = 0
-    for lane in range(NUM_LANES):
+    for lane in range(NUM_LANES - 1):
         for _ in range(manager.allot[lane]):
-            if count == 14:
+            if count == POOL_CREDITS - 1:
                 break
             assert manager.arrive(lane, MAX_FRAME_CELLS) == "stored"
             used += MAX_FRAME_CELLS
             count += 1
+    assert count == POOL_CREDITS - 1 and manager.granted[NUM_LANES - 1] > 0
     oversize = special_ids(library, "oversize")[NUM_LANES - 1]
     outcome, frame = library[oversize].expected()
     assert outcome == OUT_CUT and len(beats_of(frame)) == MAX_FRAME_BEATS
@@ -740,9 +808,15 @@ def self_test():
     check(decoder.frames[0].eof == EOF_A and decoder.frames[0].cause == "sync"
           and len(decoder.frames[0].words) == 19, "sync loss cuts with the words before it")
 
+    # allotment patterns of the runs
+    check(all(sum(a) <= POOL_CREDITS and max(a) <= DESC_DEPTH for a in (ALLOT_BASE, ALLOT_R5)),
+          "allotment patterns within the pool and the queue depth")
+    check(min(ALLOT_BASE) >= 1 and sum(ALLOT_BASE) == min(POOL_CREDITS, NUM_LANES * DESC_DEPTH),
+          "R10 every lane has an allotment and the pool is given out")
+
     # grant rule and the pool
     manager = CreditManager()
-    manager.allot = [5, 5, 5, 5, 0, 0, 0, 0]
+    manager.allot = [DESC_DEPTH] * 4 + [0] * (NUM_LANES - 4)
     manager.enable = [True] * NUM_LANES
     issued = [manager.grant() for _ in range(40)]
     check(sum(x is not None for x in issued) == POOL_CREDITS, "at most 15 credits over all lanes")
@@ -752,21 +826,24 @@ def self_test():
 
     # BB_SCs recovery
     manager = CreditManager()
-    manager.allot = [4] * NUM_LANES
+    manager.allot = [4, 4] + [0] * (NUM_LANES - 2)
     manager.enable = [True] * NUM_LANES
     manager.bb_sc_n = 1
     manager.link_reset_marker()
-    manager.arrive(3, 1)
-    manager.arrive(3, 1)
-    check(manager.bb_scs(3) == 0, "BB_SCs after two frames recovers nothing")
-    manager.arrive(3, 1)
-    check(manager.bb_scs(3) == 1 and manager.granted[3] == 0, "BB_SCs after one lost frame recovers one")
-    check(manager.bb_scs(5) == 0 and manager.granted[5] == 4, "BB_SCs of another lane untouched")
+    check(manager.granted == [0] * NUM_LANES and len(manager.grant_all()) == 8,
+          "Link Reset marker clears the grants, VC_RDYs give the allotments")
+    manager.arrive(0, 1)
+    manager.arrive(0, 1)
+    check(manager.bb_scs(0) == 0, "BB_SCs after two frames recovers nothing")
+    manager.arrive(0, 1)
+    check(manager.bb_scs(0) == 1 and manager.granted[0] == 0, "BB_SCs after one lost frame recovers one")
+    check(manager.bb_scs(1) == 0 and manager.granted[1] == 4, "BB_SCs of another lane untouched")
 
     # BB_SCr recovery of the local transmitter's credit
     counts = expected_tx_counts(scenario_recovery_burst(), [2] * NUM_LANES, 1)
     check(counts[3] == 4 and counts[5] == 4 and counts[1] == 5 and counts[6] == 3 and counts[0] == 2,
           "R8 burst recovers nothing and counts primitives in word order")
+    check(counts[2] == 2, "primitive lanes of NUM_LANES or more ignored, not taken modulo 2^LANE_BITS")
     credit = PartnerCredit()
     credit.bb_sc_n = 2
     credit.link_reset([30] * NUM_LANES)
@@ -784,9 +861,13 @@ def self_test():
 
     # Link Reset with frames held
     values = scenario_values(library)
-    check(values[32] == 1 and values[34] == 14, "Link Reset with held frames drops one frame for lack of cells")
-    check(values[16 + 2] == 3 and values[16 + 4] == 3, "one lost VC_RDY recovered on its lane, BB_SC_N 1")
-    check(values[24 + 2] == 5 and values[24 + 4] == 5, "one lost VC_RDY recovered on its lane, BB_SC_N 2")
+    check(values[SCN_HELD_DROPS] == 0 and values[SCN_HELD_STORED] == POOL_CREDITS,
+          "Link Reset with held frames gives no credit until they drain, then drops nothing")
+    check(values[SCN_LOSS1_COUNTS + 2] == 3 and values[SCN_LOSS1_COUNTS + 4] == 3,
+          "one lost VC_RDY recovered on its lane, BB_SC_N 1")
+    check(values[SCN_LOSS2_COUNTS + 2] == 5 and values[SCN_LOSS2_COUNTS + 4] == 5,
+          "one lost VC_RDY recovered on its lane, BB_SC_N 2")
+    check(values[SCN_R5_PEAK] == POOL_CREDITS, "R5 peak of granted and held is the pool")
 
     if failures:
         print(f"SELF-TEST FAIL: {len(failures)} of the checks failed")
