@@ -1,0 +1,120 @@
+# Satinwood-FCP build
+
+BUILD := build/fcp
+THREADS := 6
+PARAMS ?=
+RTL ?= rtl/fcp_pkg.sv $(filter-out rtl/fcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+DESIGN_JSON ?= design.json
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+MODES := func64 func32 shift
+PLACED := 3_5_place_detail
+GLOBAL := 3_3_place_global
+
+include tools/tools.mk
+
+export FCP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+export FCP_BUILD_DIR := $(BUILD)
+export FCP_THREADS := $(THREADS)
+export FCP_VT_LIST := R L SL
+export FCP_MACROS := fakeram7_256x256 fakeram7_256x32 fakeram7_64x28
+export OMP_NUM_THREADS := $(THREADS)
+export FCP_PARAMS := $(PARAMS)
+
+# Run a stage only when the content of its inputs or its command changed.
+# $(1) name, $(2) inputs, $(3) outputs, $(4) command
+define stage
+	@mkdir -p $(BUILD)
+	@for input in $(2); do [ -f $$input ] || { echo "$(1): input $$input is missing"; exit 1; }; done; \
+	sum=$$( { echo '$(4)'; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, skipped"; \
+	else \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+	  rm -f $(BUILD)/$(1).stamp; \
+	  if ( $(4) ) > $(BUILD)/$(1).log 2>&1; then \
+	    echo $$sum > $(BUILD)/$(1).stamp; echo "$(1): done"; \
+	  else \
+	    tail -25 $(BUILD)/$(1).log; echo "$(1): failed"; exit 1; \
+	  fi; \
+	fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
+
+.PHONY: synth floorplan place-global place timing check-flow equivalence early check-floorplan \
+        check-floorplan-fails flow-ci
+
+# Synthesis
+synth:
+	$(call stage,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),$(BUILD)/1_synth.v,\
+	  : $(PARAMS) && rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth && \
+	  FCP_SYNTH_DIR=$(BUILD)/synth FCP_RTL="$(RTL)" FCP_SDC=constraints/func64.sdc \
+	  FCP_DONT_USE="$(SYNTHESIS_DONT_USE)" FCP_EFFORT=$(SYNTHESIS_EFFORT) $(SYNTHESIS) && \
+	  cp $(BUILD)/synth/fcp_top.v $(BUILD)/1_synth.v)
+
+# Floorplan, power grid and scan flop swap
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,\
+	  $(BUILD)/2_3_scan_swap.odb,$(LAYOUT) flow/floorplan.tcl)
+
+# First global placement, scan stitching and timing-driven global placement
+place-global: floorplan
+	$(call stage,place_global,$(BUILD)/2_3_scan_swap.odb $(FLOW_COMMON) flow/place_global.tcl flow/scan_stitch.tcl,\
+	  $(BUILD)/$(GLOBAL).odb $(BUILD)/scan_chains.txt,$(LAYOUT) flow/place_global.tcl)
+
+# Repair and detailed placement, then timing of every mode
+place: place-global
+	$(call stage,place_detail,$(BUILD)/$(GLOBAL).odb $(FLOW_COMMON) flow/place_detail.tcl,\
+	  $(BUILD)/$(PLACED).odb,$(LAYOUT) flow/place_detail.tcl)
+	$(MAKE) --no-print-directory timing
+
+timing:
+	$(call stage,timing,$(BUILD)/$(PLACED).odb $(FLOW_COMMON) flow/report.tcl,\
+	  $(foreach mode,$(MODES),$(BUILD)/timing_$(mode).txt),\
+	  $(foreach mode,$(MODES),FCP_MODE=$(mode) FCP_STAGE=$(PLACED) $(LAYOUT) flow/report.tcl &&) true)
+	@grep -H -E "^(wns_ps|tns_ps|cells|slvt_pct)" $(BUILD)/timing_*.txt
+
+# Constraints, macros and supplies of a placed stage, in every mode
+CHECK_STAGE ?= $(PLACED)
+check-flow:
+	$(call stage,check_$(CHECK_STAGE),$(BUILD)/$(CHECK_STAGE).odb $(FLOW_COMMON) flow/check.tcl,\
+	  $(foreach mode,$(MODES),$(BUILD)/check_$(CHECK_STAGE)_$(mode).txt),\
+	  $(foreach mode,$(MODES),FCP_MODE=$(mode) FCP_STAGE=$(CHECK_STAGE) $(LAYOUT) flow/check.tcl &&) true)
+	@if grep -E "$(LAYOUT_UNMATCHED)" $(BUILD)/check_$(CHECK_STAGE).log; then \
+	  echo "check-flow: a constraint names nothing"; rm -f $(BUILD)/check_$(CHECK_STAGE).stamp; exit 1; fi
+	@echo "check-flow: every constraint names something"
+
+# Equivalence of the last layout netlist with the RTL
+EQ_STAGE ?= $(PLACED)
+equivalence:
+	$(call stage,equivalence_$(EQ_STAGE),$(BUILD)/$(EQ_STAGE).v $(RTL) $(EQUIVALENCE_INPUTS),$(BUILD)/eq/report.json,\
+	  : $(PARAMS) && $(EQUIVALENCE) $(BUILD)/eq $(BUILD)/$(EQ_STAGE).v $(BUILD)/synth/stages $(RTL))
+
+# The sign-off command's early checks on the placed DEF
+EARLY_STAGE ?= $(PLACED)
+early:
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --early $(BUILD)/$(EARLY_STAGE).def
+
+# Floorplan and scan targets on the placed DEF and the flow's settings
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(EARLY_STAGE).def --settings flow/settings.tcl \
+	  --chains $(BUILD)/scan_chains.txt --flops $(BUILD)/flops.txt
+
+# The same check on a DEF with bank 1 turned by 90 degrees, which it must refuse
+check-floorplan-fails:
+	@mkdir -p build/flow
+	sed -E '/^ *- u_bank1\.u_macro /s/ (N|FN|S|FS) ;/ E ;/' $(BUILD)/$(EARLY_STAGE).def > build/flow/doctored.def
+	@if python3 scripts/check_floorplan.py --def build/flow/doctored.def --settings flow/settings.tcl \
+	  --chains $(BUILD)/scan_chains.txt --flops $(BUILD)/flops.txt; then \
+	  echo "check-floorplan-fails: the doctored DEF passed"; exit 1; \
+	else \
+	  echo "check-floorplan-fails: the doctored DEF was refused, as it must be"; \
+	fi
+
+# Continuous integration: through global placement, then the checks
+flow-ci: place-global
+	$(MAKE) --no-print-directory check-flow CHECK_STAGE=$(GLOBAL)
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=$(GLOBAL)
+	$(MAKE) --no-print-directory early EARLY_STAGE=$(GLOBAL)
+	$(MAKE) --no-print-directory check-floorplan EARLY_STAGE=$(GLOBAL)
+	$(MAKE) --no-print-directory check-floorplan-fails EARLY_STAGE=$(GLOBAL)

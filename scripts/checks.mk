@@ -1,0 +1,92 @@
+# Sign-off scripts of the project
+
+# Each check reads the last layout stage unless told otherwise. The rate switch runs on the synthesized
+# netlist until the routed one exists.
+CHECKS_BUILD ?= $(or $(BUILD),build/fcp)
+CHECKS_STAGE ?= $(or $(PLACED),3_5_place_detail)
+CHECKS_WORK ?= build/checks
+CHECKS_FIGURES ?= $(CHECKS_BUILD)/checks
+CHECKS_CHAINS ?= $(CHECKS_BUILD)/scan_chains.txt
+SCAN_NETLIST ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).v
+XPROP_NETLIST ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).v
+SLVT_DEF ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).def
+CHAINS_NETLIST ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).v
+RATE_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
+SYNTH_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
+
+.PHONY: checks check-scan check-xprop check-slvt check-chains check-rate-switch checks-selftest
+
+checks: check-scan check-xprop check-slvt check-chains check-rate-switch
+
+# Scan shift through every chain
+check-scan:
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --figures $(CHECKS_FIGURES)/scan.txt --work $(CHECKS_WORK)/scan
+
+# No control output unknown after reset and in idle
+check-xprop:
+	python3 scripts/check_xprop.py --netlist $(XPROP_NETLIST) \
+	  --figures $(CHECKS_FIGURES)/xprop.txt --work $(CHECKS_WORK)/xprop
+
+# SLVT share and utilization
+check-slvt:
+	python3 scripts/check_slvt.py --def $(SLVT_DEF) --figures $(CHECKS_FIGURES)/slvt.txt
+
+# Chain lengths and one clock domain a chain
+check-chains:
+	python3 scripts/check_chains.py --netlist $(CHAINS_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --figures $(CHECKS_FIGURES)/chains.txt
+
+# Rate switch of the testbench on a netlist, phases at the link root
+check-rate-switch:
+	python3 scripts/check_rate_switch.py --netlist $(RATE_NETLIST) \
+	  --figures $(CHECKS_FIGURES)/rate_switch.txt --work $(CHECKS_WORK)/rate_switch
+
+# Run a check on a bad input, which must exit 1 and print the expected miss
+# $(1) name, $(2) text that the miss prints, $(3) command
+define expect_miss
+	@echo "checks-selftest: $(1)"
+	@( $(3); echo $$? > $(SELFTEST)/$(1).status ) 2>&1 | tee $(SELFTEST)/$(1).log
+	@status=$$(cat $(SELFTEST)/$(1).status); \
+	if [ "$$status" != 1 ]; then echo "checks-selftest: $(1) exited $$status, not 1"; exit 1; fi; \
+	if ! grep -q -e '$(2)' $(SELFTEST)/$(1).log; then echo "checks-selftest: $(1) did not print '$(2)'"; exit 1; fi; \
+	echo "checks-selftest: $(1) refused, as it must be"
+endef
+
+SELFTEST := $(CHECKS_WORK)/selftest
+DOCTOR := python3 scripts/sim/doctor.py
+
+checks-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+
+# Chain list one flop short of the stitched chain
+	$(DOCTOR) chains $(CHECKS_CHAINS) $(SELFTEST)/short_chain.txt --drop-first
+	$(call expect_miss,scan_length,measured length,python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SELFTEST)/short_chain.txt --figures $(SELFTEST)/scan_length.txt --work $(SELFTEST)/scan)
+
+# A scan output without its driver
+	$(DOCTOR) netlist $(SCAN_NETLIST) $(SELFTEST)/open_scan_out.v --float "scan_out[1]"
+	$(call expect_miss,scan_open,no marker at scan_out,python3 scripts/check_scan.py --netlist $(SELFTEST)/open_scan_out.v \
+	  --chains $(CHECKS_CHAINS) --figures $(SELFTEST)/scan_open.txt --work $(SELFTEST)/scan)
+
+# A control output without its driver
+	$(DOCTOR) netlist $(SYNTH_NETLIST) $(SELFTEST)/open_reset_req.v --float lnk_reset_req
+	$(call expect_miss,xprop,FAIL lnk_reset_req unknown,python3 scripts/check_xprop.py --netlist $(SELFTEST)/open_reset_req.v \
+	  --figures $(SELFTEST)/xprop.txt --work $(SELFTEST)/xprop)
+
+# Every RVT cell swapped to SLVT
+	$(DOCTOR) def $(SLVT_DEF) $(SELFTEST)/all_slvt.def --all-slvt
+	$(call expect_miss,slvt,FAIL: SLVT share,python3 scripts/check_slvt.py --def $(SELFTEST)/all_slvt.def \
+	  --figures $(SELFTEST)/slvt.txt)
+
+# A flop of another domain on chain 0
+	$(DOCTOR) chains $(CHECKS_CHAINS) $(SELFTEST)/mixed_chain.txt --mix-domains
+	$(call expect_miss,chains,FAIL chain 0: .*domains,python3 scripts/check_chains.py --netlist $(CHAINS_NETLIST) \
+	  --chains $(SELFTEST)/mixed_chain.txt --figures $(SELFTEST)/chains.txt)
+
+# Rate mux that turns the 64GFC clock on before the 32GFC one is off
+	$(DOCTOR) netlist $(RATE_NETLIST) $(SELFTEST)/no_break.v --tie "u_rate_mux.u_want64.B=1'b0"
+	$(call expect_miss,rate_switch,miss: a link root phase,python3 scripts/check_rate_switch.py \
+	  --netlist $(SELFTEST)/no_break.v --figures $(SELFTEST)/rate_switch.txt --work $(SELFTEST)/rate_switch)
+
+	@echo "checks-selftest: every check refused its bad input"
