@@ -118,3 +118,36 @@ flow-ci: place-global
 	$(MAKE) --no-print-directory early EARLY_STAGE=$(GLOBAL)
 	$(MAKE) --no-print-directory check-floorplan EARLY_STAGE=$(GLOBAL)
 	$(MAKE) --no-print-directory check-floorplan-fails EARLY_STAGE=$(GLOBAL)
+
+# Project checks, models and the layout after placement
+include scripts/checks.mk
+include formal/model.mk
+-include flow/backend.mk
+
+# Unit testbenches of the RTL units
+.PHONY: unit bench mutants coverage ci signoff
+unit:
+	bash tests/unit/link/run.sh
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/control/run.sh
+
+# The reference model's own checks, and the testbench on the RTL as the sign-off command runs it
+bench:
+	python3 model/fcp_model.py --self-test
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only mutants --out build/signoff_mutants
+
+coverage:
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only coverage --out build/signoff_coverage
+
+# What CI runs on every landing
+ci:
+	python3 model/fcp_model.py --self-test
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) --no-print-directory flow-ci
+
+# The whole sign-off, from the RTL to the GDS, and the project's own checks
+signoff:
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --out build/signoff
