@@ -44,3 +44,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, so the synthesized netlist has neither"
+
+# The register port ignores the byte offset, and no register field uses these data bits
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_addr[1:0] are ignored (word registers) and these reg_wdata bits belong to no register field; see the register map"
+
+# Clock-domain crossings and asynchronous inputs; the first entry that matches a crossing takes it
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of a chain, which means something only in shift, where every chain runs on scan_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lnk_rate_sel"]
+to = ["u_rate_mux.u_req64", "u_rate_mux.u_req32"]
+gated_by = ["u_rate_mux.u_en32", "u_rate_mux.u_en64"]
+reason = "the asynchronous rate select enters the glitch-free mux through a request register on each link clock; the other clock's enable gates it for break-before-make"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.ack_toggle", "u_cfg_cross.lr_req_core", "u_cfg_cross.req_toggle", "u_credit_fifo.rd_gray", "u_credit_fifo.wr_gray", "u_frame_fifo.rd_gray", "u_frame_fifo.wr_gray", "u_reg_core.ack_toggle", "u_reg_port.req_toggle"]
+reason = "Gray-coded FIFO pointers, handshake toggles and the Link Reset request level, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_fifo.g_entry[*].value", "u_credit_fifo.g_entry[*].value"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_wr", "u_reg_port.req_addr", "u_reg_port.req_wdata", "u_reg_core.ack_rdata", "u_cfg_cross.held"]
+reason = "handshake data held stable while its toggle crosses, and taken behind the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lnk_n", "rst_mgmt_n"]
+modes = ["func64", "func32"]
+reason = "each reset pin enters every domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_lnk_n"]
+to = ["u_rate_mux.u_req64", "u_rate_mux.u_req32", "u_rate_mux.u_en64", "u_rate_mux.u_en32"]
+reason = "power-on reset of the rate mux, taken only while both pins are low; at release each register's input equals its reset value unless the rate select has changed, and that change is synchronized by the same registers"
