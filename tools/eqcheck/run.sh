@@ -38,12 +38,31 @@ done
 gatesyn ref --top fcp_top $(printf -- '--lib %s ' "${libs[@]}") "${parameters[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
+# Let an x of the reference take any value only where the RTL reads past the end of an array
+findings=$work/in/findings.txt
+[ -s "$findings" ] || { echo "eqcheck: no findings in $findings"; exit 1; }
+past_end=$(grep -E '^warning .*: this read of .* can pass the end of' "$findings" || true)
+other_x=$(grep -E '^(undriven|z|full_case|parallel_case) ' "$findings" || true)
+if [ -n "$past_end" ] && [ -z "$other_x" ]; then
+  golden_x=dont_care
+  echo "eqcheck: golden_x dont_care, for these reads past the end of an array, which the RTL leaves open:"
+  echo "$past_end" | sed -E 's/^warning ([^ ]+): this read of ([^ ]+) can pass the end of (\[[^]]*\]).*/  \1 \2\3/'
+else
+  golden_x=free
+  echo "eqcheck: golden_x free"
+  if [ -n "$other_x" ]; then
+    echo "eqcheck: the reference also holds undriven nets, z or case findings, so no x is let off:"
+    echo "$other_x" | sed 's/^/  /'
+  fi
+fi
+
 echo "eqcheck: candidate $netlist"
 python3 "$here/netlist_copy.py" "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 quoted=$(printf "'%s', " "${libs[@]}")
-sed -e "s#@LIBS@#${quoted%, }#" -e "s#@THREADS@#$FCP_THREADS#" -e "s#@WALL@#${FCP_EQ_WALL:-1200}#" \
+sed -e "s#@LIBS@#${quoted%, }#" -e "s#@THREADS@#$FCP_THREADS#" -e "s#@WALL@#${FCP_EQ_WALL:-600}#" \
+  -e "s#@GOLDEN_X@#$golden_x#" \
   "$here/job.yaml.in" > "$work/job.yaml"
 
 echo "eqcheck: proving"
