@@ -303,10 +303,12 @@ sets ``LR_REQ`` and clears every ``ENABLE``.
 Resets
 ------
 
-Each domain has its own reset pin, asserted asynchronously and released through a synchronizer on its own clock.
-A reset pin must stay low for at least 100 ns, with every clock running. No port accepts a transfer while the
-logic behind it is in reset: ``lnk_rdy_req``, ``lnk_reset_req``, ``xbar_valid`` and ``reg_ack`` are 0, and
-``lnk_tx_credit`` is 0.
+Each domain has its own reset pin, taken asynchronously and passed to the domain's registers through a
+synchronizer on its own clock, so that both the assertion and the release reach the registers at a clock edge,
+at most 4 edges of the domain's clock after the pin changes. A reset pin must stay low for at least 100 ns, with
+every clock running. No port accepts a transfer while the logic behind it is in reset: from the fourth edge after
+the pin falls, ``lnk_rdy_req``, ``lnk_reset_req``, ``xbar_valid`` and ``reg_ack`` are 0, and ``lnk_tx_credit``
+is 0. Before the first reset after power-on has reached the registers, the outputs are undefined.
 
 ================= ==========================================================================================
 Reset             Effect
