@@ -40,14 +40,15 @@ foreach pattern $kept_cells {
 set block [ord::get_db_block]
 
 # Find the tree's sinks of a clock and their latency at one scene, midway between early and late. SRAMs
-# and clock gates are left out, as the port budgets leave them out.
+# and clock gates are left out, as the port budgets leave them out, and so are the rate mux's own flops,
+# which lie ahead of the link root.
 proc clock_sinks {clock scene} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set sinks {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set master [get_property [get_property $cell liberty_cell] name]
-    if {$master in $::macros || [string match ICG* $master]} {
+    if {$master in $::macros || [string match ICG* $master] || [string match u_rate_mux.* [get_full_name $cell]]} {
       continue
     }
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -59,8 +60,11 @@ proc clock_sinks {clock scene} {
   return $sinks
 }
 
-proc clock_summary {clock scene} {
+proc clock_summary {clock scene {only {}}} {
   set sinks [clock_sinks $clock $scene]
+  if {[llength $only]} {
+    set sinks [dict filter $sinks script {pin latency} {dict exists $only $pin}]
+  }
   set values [dict values $sinks]
   if {![llength $values]} {
     return [list 0 0.0 0.0 0.0]
@@ -68,6 +72,58 @@ proc clock_summary {clock scene} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
+
+# Put a buffer of its own on every port that meets logic, next to its pin, so that the port drives or loads
+# one known cell. Clock pins are left to the tree.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set clock_ports {core_clk lnk64_clk lnk32_clk mgmt_clk scan_clk}
+set buffered 0
+foreach pattern $kept_cells {
+  unset_dont_touch [get_cells $pattern]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+  set inner [odb::dbNet_create $block port_net_$buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $margin)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $margin)}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+foreach pattern $kept_cells {
+  set_dont_touch [get_cells $pattern]
+}
+detailed_placement
+puts "cts: $buffered ports buffered"
 
 # Take the SRAM clock pins off the tree, so that the builder does not balance them as a tree of their own
 set sram_pins {}
@@ -116,8 +172,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -max_skew $clock_skew
 set ::clock_tree_built 1
 
-# Feed each rate buffer straight from its pin again, in place of the delay that the builder put ahead of it
+# Feed each rate buffer and each rate mux input NAND straight from its link clock pin again, in place of
+# the buffers that the builder put ahead of them. A buffer there would add its rise and fall difference to
+# the duty-cycle distortion at the link root.
+proc feed_from_pin {iterm port} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [$block findNet $port]
+  while {[$net getName] ne $port && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    puts "cts: [$driver getName] no longer drives anything ahead of $port and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set rate_gates [get_cells {u_rate_mux.u_gate64 u_rate_mux.u_gate32}]
 unset_dont_touch $rate_inverters
+unset_dont_touch $rate_gates
+foreach {clock gate} {lnk64_clk u_rate_mux.u_gate64 lnk32_clk u_rate_mux.u_gate32} {
+  feed_from_pin [[$block findInst ${clock}_rate] findITerm A] $clock
+  feed_from_pin [[$block findInst $gate] findITerm A] $clock
+}
+set_dont_touch $rate_inverters
+set_dont_touch $rate_gates
 foreach clock {lnk64_clk lnk32_clk} {
   set input [[$block findInst ${clock}_rate] findITerm A]
   set net [$input getNet]
@@ -134,95 +215,10 @@ set_dont_touch $rate_inverters
 
 estimate_parasitics -placement
 
-# Hang each SRAM clock pin, through a buffer of its own, on the core tree net that makes it arrive sram_lead
-# ps before the registers' mean at SS. The early clock covers most of the SRAMs' 50 ps hold time, which
-# would otherwise take about five hold buffers on each of their 1,150 inputs, and costs the same time on the
-# paths into them. The buffer stands beside the tree net's driver, so that neither the 25 fF clock pin nor
-# the long wire to it slows the registers on that net.
-set sram_lead 70
-set sram_reach 150.0
-set sram_buffer BUFx12f_ASAP7_75t_R
-set sram_buffer_delay 35.0
-set root_delay_cell BUFx4_ASAP7_75t_R
-lassign [clock_summary core_clk ss] count core_mean
-set dbu [$block getDbUnitsPerMicron]
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set out [get_pins [$inst getName]/Y]
-  if {"core_clk" ni [lmap found [get_property $out clocks] {get_name $found}]} {
-    continue
-  }
-  with_output_to_variable text {report_arrival -scene ss -digits 3 $out}
-  if {[scan [string range $text [expr {[string first "(core_clk ^) r " $text] + 15}] end] %f:%f early late] == 2} {
-    lassign [$inst getLocation] x y
-    lappend candidates [list [[$inst findITerm Y] getNet] [expr {($early + $late) / 2.0}] $x $y]
-  }
-}
-proc sram_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
-  scan [string range $text [expr {[string first "(core_clk ^) r " $text] + 15}] end] %f:%f early late
-  expr {($early + $late) / 2.0}
-}
-
-# Take the latest tree net that is early enough, then add delay buffers ahead of the SRAM's own buffer until
-# the pin arrives within 10 ps of its plan
-set sram_buffers {}
-foreach iterm $sram_pins {
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  lassign [$iterm getAvgXY] found x y
-  set target [expr {$core_mean - $sram_lead}]
-  set best {}
-  set best_arrival -1e9
-  set earliest {}
-  set earliest_arrival 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    if {$distance > $sram_reach} {
-      continue
-    }
-    # Count each micron of wire as about a tenth of a picosecond at SS, behind the buffer
-    set predicted [expr {$arrival + $sram_buffer_delay + 0.1 * $distance}]
-    if {$predicted <= $target && $predicted > $best_arrival} {
-      set best $candidate
-      set best_arrival $predicted
-    }
-    if {$predicted < $earliest_arrival} {
-      set earliest $candidate
-      set earliest_arrival $predicted
-    }
-  }
-  if {![llength $best]} {
-    set best $earliest
-  }
-  $iterm connect [lindex $best 0]
-  set place [list [expr {[lindex $best 2] / double($dbu)}] [expr {[lindex $best 3] / double($dbu)}]]
-  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] -location $place \
-    -buffer_name sram_clock -net_name sram_clock]
-  lappend sram_buffers $buffer
-  estimate_parasitics -placement
-  set arrival [sram_arrival [get_pins $name/clk]]
-  for {set added 0} {$added < 8 && $arrival < $target - 10.0} {incr added} {
-    lappend sram_buffers [insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins [get_full_name $buffer]/A] \
-      -location $place -buffer_name sram_delay -net_name sram_delay]
-    set buffer [lindex $sram_buffers end]
-    estimate_parasitics -placement
-    set arrival [sram_arrival [get_pins $name/clk]]
-  }
-  puts [format "cts: %s clock from %s through %d delay buffers, arrives at %.1f ps, planned %.1f" $name \
-    [[lindex $best 0] getName] $added $arrival $target]
-}
-foreach inst $sram_buffers {
-  set_dont_touch $inst
-}
-estimate_parasitics -placement
-
 # Delay each root behind its test mux until the mean insertion delay at SS reaches its plan
+set root_delay_cell BUFx4_ASAP7_75t_R
 set root_buffers {}
+set dbu [$block getDbUnitsPerMicron]
 foreach {clock root target} {core_clk u_core_tmux.u_out_nand/Y 350 lnk64_clk u_lnk_tmux.u_out_nand/Y 420} {
   set gain 15.0
   for {set added 0} {$added < 12} {incr added} {
@@ -247,3 +243,210 @@ foreach {clock root target} {core_clk u_core_tmux.u_out_nand/Y 350 lnk64_clk u_l
 foreach inst $root_buffers {
   set_dont_touch $inst
 }
+
+# Hang each SRAM clock pin, through a buffer of its own, on the core tree net that makes it arrive sram_lead
+# ps before the registers' mean at SS. The early clock covers the SRAMs' 50 ps hold time, so that their
+# inputs need almost no hold buffers, and costs the same time on the paths into them. The buffer stands
+# halfway between the tree net's driver and the pin, so that the 25 fF clock pin does not slow the registers
+# on that net and each half of the long wire is short.
+set sram_lead 70
+set sram_reach 200.0
+set sram_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_delay 35.0
+lassign [clock_summary core_clk ss] count core_mean
+set behind_root {}
+set pending [list [[[$block findInst u_core_tmux.u_out_nand] findITerm Y] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [[$inst getMaster] getName] in $clock_buffers && $inst ni $behind_root} {
+      lappend behind_root $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set candidates {}
+foreach inst $behind_root {
+  set out [get_pins [$inst getName]/Y]
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $out}
+  if {[scan [string range $text [expr {[string first "(core_clk ^) r " $text] + 15}] end] %f:%f early late] == 2} {
+    lassign [$inst getLocation] x y
+    lappend candidates [list [[$inst findITerm Y] getNet] [expr {($early + $late) / 2.0}] $x $y]
+  }
+}
+proc sram_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  scan [string range $text [expr {[string first "(core_clk ^) r " $text] + 15}] end] %f:%f early late
+  expr {($early + $late) / 2.0}
+}
+
+# Try the nearest tree nets that arrive early enough, keep the one that brings the pin latest but not late,
+# then add delay buffers ahead of the SRAM's own buffer until the pin arrives within 10 ps of its plan
+set sram_buffers {}
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  lassign [$iterm getAvgXY] found x y
+  set target [expr {$core_mean - $sram_lead}]
+  set near {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$distance <= $sram_reach && $arrival < $target - $sram_buffer_delay} {
+      lappend near [list $distance {*}$candidate]
+    }
+  }
+  if {![llength $near]} {
+    error "cts: no core tree net within $sram_reach um of $name arrives early enough"
+  }
+  set buffer {}
+  set best {}
+  set best_arrival -1e9
+  set earliest {}
+  set earliest_arrival 1e9
+  foreach choice [lrange [lsort -real -index 0 $near] 0 7] {
+    lassign $choice distance net arrival net_x net_y
+    set net_x [expr {($net_x + $x) / 2}]
+    set net_y [expr {($net_y + $y) / 2}]
+    set place [list [expr {$net_x / double($dbu)}] [expr {$net_y / double($dbu)}]]
+    if {$buffer eq ""} {
+      $iterm connect $net
+      set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] -location $place \
+        -buffer_name sram_clock -net_name sram_clock]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+    } else {
+      [$buffer_inst findITerm A] disconnect
+      [$buffer_inst findITerm A] connect $net
+      $buffer_inst setLocation $net_x $net_y
+    }
+    estimate_parasitics -placement
+    set arrival [sram_arrival [get_pins $name/clk]]
+    if {$arrival <= $target + 5.0 && $arrival > $best_arrival} {
+      set best $choice
+      set best_arrival $arrival
+    }
+    if {$arrival < $earliest_arrival} {
+      set earliest $choice
+      set earliest_arrival $arrival
+    }
+  }
+  if {![llength $best]} {
+    set best $earliest
+  }
+  lassign $best distance net arrival net_x net_y
+  set net_x [expr {($net_x + $x) / 2}]
+  set net_y [expr {($net_y + $y) / 2}]
+  [$buffer_inst findITerm A] disconnect
+  [$buffer_inst findITerm A] connect $net
+  $buffer_inst setLocation $net_x $net_y
+  set place [list [expr {$net_x / double($dbu)}] [expr {$net_y / double($dbu)}]]
+  lappend sram_buffers $buffer
+  estimate_parasitics -placement
+  set arrival [sram_arrival [get_pins $name/clk]]
+  for {set added 0} {$added < 8 && $arrival < $target - 10.0} {incr added} {
+    lappend sram_buffers [insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins [get_full_name $buffer]/A] \
+      -location $place -buffer_name sram_delay -net_name sram_delay]
+    set buffer [lindex $sram_buffers end]
+    estimate_parasitics -placement
+    set arrival [sram_arrival [get_pins $name/clk]]
+  }
+  puts [format "cts: %s clock from %s through %d delay buffers, arrives at %.1f ps, planned %.1f" $name \
+    [$net getName] $added $arrival $target]
+}
+foreach inst $sram_buffers {
+  set_dont_touch $inst
+}
+estimate_parasitics -placement
+
+
+# Read every mode again with the tree built, so that port budgets count from the mean arrival, and time each
+# at SS and FF
+set modes {func64 func32 shift}
+foreach mode $modes {
+  set_mode $mode
+  if {$mode ne $main_mode} {
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+  }
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Write the worst setup and hold slack of every scene, and the insertion delay and skew of each domain
+proc worst_slack {scene side} {
+  with_output_to_variable text {report_check_types -scenes $scene $side -format slack_only -digits 1}
+  set worst 1e9
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc report_stage {file} {
+  set out [open $file w]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    puts $out [format "setup_%s_wns_ps %.1f" $name [worst_slack $name -max_delay]]
+    puts $out [format "hold_%s_wns_ps %.1f" $name [worst_slack $name -min_delay]]
+  }
+  with_output_to_variable total {report_tns -max -digits 1}
+  puts $out "setup_tns_ps [lindex $total end]"
+  with_output_to_variable total {report_tns -min -digits 1}
+  puts $out "hold_tns_ps [lindex $total end]"
+  set domains {core core_clk link lnk64_clk mgmt mgmt_clk}
+  foreach mode {func64 func32 shift} {
+    set_mode $mode
+    foreach {domain clock} $domains {
+      if {$mode eq "func32" && $domain eq "link"} {
+        set clock lnk32_clk
+      }
+      foreach scene [get_scenes -modes $mode] {
+        set corner [string map [list ${mode}_ {}] [get_name $scene]]
+        if {$mode eq "func64"} {
+          set members($domain,$corner) [clock_sinks $clock [get_name $scene]]
+        }
+        if {$mode eq "shift"} {
+          lassign [clock_summary scan_clk [get_name $scene] $members($domain,$corner)] count mean low high
+        } else {
+          lassign [clock_summary $clock [get_name $scene]] count mean low high
+        }
+        puts $out [format "clock_%s_%s_%s_mean_ps %.1f" $mode $corner $domain $mean]
+        puts $out [format "clock_%s_%s_%s_skew_ps %.1f" $mode $corner $domain [expr {$high - $low}]]
+      }
+    }
+  }
+  set_mode func64
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins [$inst getName]/clk]
+      foreach scene [get_scenes -modes func64] {
+        set corner [string map {func64_ {}} [get_name $scene]]
+        with_output_to_variable text {report_arrival -scene [get_name $scene] -digits 3 $pin}
+        if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          puts $out [format "sram_%s_%s_clock_ps %.1f" [lindex [split [$inst getName] .] 0] $corner \
+            [expr {($early + $late) / 2.0}]]
+        }
+      }
+    }
+  }
+  close $out
+  puts "report: [file tail $file]"
+  puts [exec cat $file]
+}
+
+# Repair setup at SS and hold at SS and FF, in every mode, with 5 ps of hold kept for the extraction
+report_stage $build_dir/4_1_cts_before_repair.txt
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage $build_dir/4_1_cts.txt
+
+save_stage 4_1_cts

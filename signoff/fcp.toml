@@ -7,10 +7,11 @@ design = "$design"
 design = "design.json"
 build = "build/fcp"
 
-# The placed layout stands in until the flow routes
+# The routed layout after fill, and its GDS
 [files]
 synth = "$build/1_synth.v"
-def = "$build/3_5_place_detail.def"
+def = "$build/6_1_final.def"
+gds = "$build/6_1_final.gds"
 
 [[mode]]
 name = "func64"
