@@ -22,52 +22,52 @@ Ports
 Every input is sampled, and every output is driven, at the rising edge of the clock in the last column, except
 where the column says otherwise.
 
-========================= ===== ==================== ================================================
-Port                      Dir   Clock                Meaning
-========================= ===== ==================== ================================================
-``lnk_rx_valid``          in    link                 The four words on ``lnk_rx_data`` are valid
-``lnk_rx_data[127:0]``    in    link                 Four 32-bit transmission words, word k in bits 32k+31:32k
-``lnk_rx_ctrl[3:0]``      in    link                 Bit k is 1 when word k is an ordered set
-``lnk_rx_sync``           in    link                 The PCS has word synchronization
-``lnk_rdy_req``           out   link                 A credit primitive is offered
-``lnk_rdy_kind``          out   link                 0 VC_RDY, 1 BB_SCr
-``lnk_rdy_lane``          out   link                 Lane of the offered primitive
-``lnk_rdy_ack``           in    link                 The transmitter takes the offered primitive
-``lnk_reset_req``         out   link                 The block asks the port for a Link Reset
-``lnk_reset_done``        in    link                 One-cycle pulse: a Link Reset has completed
-``lnk_tx_start``          in    link                 One-cycle pulse: the local transmitter starts a frame
-``lnk_tx_lane``           in    link                 Lane of that frame
-``lnk_tx_credit[N-1:0]``  out   link                 Bit i is 1 while the partner has credit on lane i
-``lnk_rate_sel``          in    none (asynchronous)  0 selects 64GFC (``lnk64_clk``), 1 selects 32GFC
-``lnk_rate_busy``         out   none                 A rate switch is in progress
-``lnk64_clk``             in    clock                425 MHz SerDes word clock
-``lnk32_clk``             in    clock                212.5 MHz SerDes word clock
-``xbar_valid``            out   core                 A beat is offered to the crossbar
-``xbar_data[127:0]``      out   core                 Four 32-bit frame words, the first in bits 31:0
-``xbar_sof``              out   core                 First beat of a frame
-``xbar_eof``              out   core                 Last beat of a frame
-``xbar_lane``             out   core                 Lane of the beat
-``xbar_delim[2:0]``       out   core                 SOF kind on the first beat, EOF kind on the last
-``xbar_words[1:0]``       out   core                 Valid words in the beat, minus one
-``xbar_ready``            in    core                 The crossbar takes the offered beat
-``xbar_lane_ready[N-1:0]``in    core                 Bit i is 1 while the crossbar has room on lane i
-``reg_req``               in    mgmt                 Register access request
-``reg_wr``                in    mgmt                 1 write, 0 read
-``reg_addr[15:0]``        in    mgmt                 Byte address; bits 1:0 are ignored
-``reg_wdata[31:0]``       in    mgmt                 Write data
-``reg_ack``               out   mgmt                 One-cycle pulse: the access is complete
-``reg_rdata[31:0]``       out   mgmt                 Read data, valid while ``reg_ack`` is 1
-``core_clk``              in    clock                1,062.5 MHz core clock
-``mgmt_clk``              in    clock                125 MHz management clock
-``scan_clk``              in    clock                100 MHz scan clock
-``rst_core_n``            in    asynchronous         Core domain reset, active low
-``rst_lnk_n``             in    asynchronous         Link domain reset, active low
-``rst_mgmt_n``            in    asynchronous         Management domain reset, active low
-``test_mode``             in    static               1 puts ``scan_clk`` on every clock root
-``scan_en``               in    static               Scan shift enable
-``scan_in[C-1:0]``        in    scan                 Scan chain inputs
-``scan_out[C-1:0]``       out   scan                 Scan chain outputs
-========================= ===== ==================== ================================================
+=========================== ===== ==================== ================================================
+Port                        Dir   Clock                Meaning
+=========================== ===== ==================== ================================================
+``lnk_rx_valid``            in    link                 The four words on ``lnk_rx_data`` are valid
+``lnk_rx_data[127:0]``      in    link                 Four 32-bit transmission words, word k in bits 32k+31:32k
+``lnk_rx_ctrl[3:0]``        in    link                 Bit k is 1 when word k is an ordered set
+``lnk_rx_sync``             in    link                 The PCS has word synchronization
+``lnk_rdy_req``             out   link                 A credit primitive is offered
+``lnk_rdy_kind``            out   link                 0 VC_RDY, 1 BB_SCr
+``lnk_rdy_lane``            out   link                 Lane of the offered primitive
+``lnk_rdy_ack``             in    link                 The transmitter takes the offered primitive
+``lnk_reset_req``           out   link                 The block asks the port for a Link Reset
+``lnk_reset_done``          in    link                 One-cycle pulse: a Link Reset has completed
+``lnk_tx_start``            in    link                 One-cycle pulse: the local transmitter starts a frame
+``lnk_tx_lane``             in    link                 Lane of that frame
+``lnk_tx_credit[N-1:0]``    out   link                 Bit i is 1 while the partner has credit on lane i
+``lnk_rate_sel``            in    none (asynchronous)  0 selects 64GFC (``lnk64_clk``), 1 selects 32GFC
+``lnk_rate_busy``           out   none                 A rate switch is in progress
+``lnk64_clk``               in    clock                425 MHz SerDes word clock
+``lnk32_clk``               in    clock                212.5 MHz SerDes word clock
+``xbar_valid``              out   core                 A beat is offered to the crossbar
+``xbar_data[127:0]``        out   core                 Four 32-bit frame words, the first in bits 31:0
+``xbar_sof``                out   core                 First beat of a frame
+``xbar_eof``                out   core                 Last beat of a frame
+``xbar_lane``               out   core                 Lane of the beat
+``xbar_delim[2:0]``         out   core                 SOF kind on the first beat, EOF kind on the last
+``xbar_words[1:0]``         out   core                 Valid words in the beat, minus one
+``xbar_ready``              in    core                 The crossbar takes the offered beat
+``xbar_lane_ready[N-1:0]``  in    core                 Bit i is 1 while the crossbar has room on lane i
+``reg_req``                 in    mgmt                 Register access request
+``reg_wr``                  in    mgmt                 1 write, 0 read
+``reg_addr[15:0]``          in    mgmt                 Byte address; bits 1:0 are ignored
+``reg_wdata[31:0]``         in    mgmt                 Write data
+``reg_ack``                 out   mgmt                 One-cycle pulse: the access is complete
+``reg_rdata[31:0]``         out   mgmt                 Read data, valid while ``reg_ack`` is 1
+``core_clk``                in    clock                1,062.5 MHz core clock
+``mgmt_clk``                in    clock                125 MHz management clock
+``scan_clk``                in    clock                100 MHz scan clock
+``rst_core_n``              in    asynchronous         Core domain reset, active low
+``rst_lnk_n``               in    asynchronous         Link domain reset, active low
+``rst_mgmt_n``              in    asynchronous         Management domain reset, active low
+``test_mode``               in    static               1 puts ``scan_clk`` on every clock root
+``scan_en``                 in    static               Scan shift enable
+``scan_in[C-1:0]``          in    scan                 Scan chain inputs
+``scan_out[C-1:0]``         out   scan                 Scan chain outputs
+=========================== ===== ==================== ================================================
 
 "Link" is the link clock, which is ``lnk64_clk`` while ``lnk_rate_sel`` is 0 and ``lnk32_clk`` while it is 1.
 In functional operation ``test_mode`` and ``scan_en`` are 0.

@@ -27,7 +27,7 @@ about 40 um is left along the south edge for the packer, the forwarder and the c
 Floorplan
 ---------
 
-.. code-block:: none
+.. code-block:: text
 
     north: reg_*, core_clk, mgmt_clk, scan_*, rst_*, test_mode
    +--------+------+--+------+--------+------+--+------+----------+

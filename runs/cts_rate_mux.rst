@@ -1,5 +1,5 @@
 Clock trees balanced to the rate mux's own flops
-===============================================
+================================================
 
 The first clock trees were built by ``clock_tree_synthesis`` from the clock pins, on the placement of 07:34
 copied into ``build/be`` (15 lanes, 44,665 cells), with a slew of 55 ps and a skew bound of 40 ps at SS. The

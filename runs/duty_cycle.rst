@@ -1,5 +1,5 @@
 Duty-cycle distortion of the link clock
-======================================
+=======================================
 
 The link clock passes four NAND stages from its pins to the link root (``u_lnk_tmux.u_out_nand/Y``): the input
 NAND of the rate mux, its output NAND, and the two NANDs of the test mux. Rise and fall at the root both come

@@ -6,7 +6,7 @@ The first placement of the integrated RTL forced ``lnk_rdy_req`` and ``lnk_tx_cr
 proposed. The path from ``lnk_rate_sel`` to those outputs carries the crossing bound of one core period and the
 outputs' 40% budget outside, so it can never close.
 
-.. code-block:: none
+.. code-block:: text
 
    mode func32 stage 3_5_place_detail
    wns_ps -1205.4
