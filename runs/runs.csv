@@ -1,0 +1,11 @@
+run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+cts_trees_first,2026-12-20,4_1_cts,37.4,0,-169.7,,,,placement of 07:34; estimated wires before repair; rate mux flops balanced into the link tree (cts_rate_mux.rst)
+cts_rate_buffers,2026-12-20,4_1_cts,22.9,0,5.7,,,,placement of 07:34; rate mux flops buffered and skipped; 2785 hold buffers; estimated wires
+route_first,2026-12-20,5_2_route,28.3,0,7.9,0,1,,placement of 07:34; fill failed on LVT rows; M4 spacing between u_next and u_free (route_first.rst)
+route_fill,2026-12-20,6_1_final,36.7,0,5.6,0,1,7454.5,placement of 07:34; extracted; lnk32_clk duty-cycle distortion 5.33 ps at SS over the 5 ps limit (duty_cycle.rst)
+pins_direct,2026-12-20,6_1_final,56.3,0,6.1,0,1,7655.9,placement of 08:33; link clock pins straight to the rate mux; distortion 3.81 ps at SS
+signoff_be_first,2026-12-20,6_1_final,61.4,0,-37.9,0,1,7655.9,sign-off slack/electrical/clocks on pins_direct's layout: hold in shift and 52 unbuffered ports fail; clocks pass
+cts_no_sram_lead,2026-12-20,4_1_cts,10.7,0,5.4,,,,placement of 08:33; SRAM clocks at the core mean: 95 hold buffers on SRAM inputs against 7 (cts_sram_clock.rst)
+ports_buffered,2026-12-20,6_1_final,26.5,0,5.8,0,1,7559.1,placement of 08:33; 413 port buffers; constraints read after parasitics; 49795 cells
+eco_doctored,2026-12-20,6_2_eco,26.5,0,7.6,0,1,,copy of ports_buffered without its 4171 hold buffers: hold -159.6 ps repaired by the ECO with 3030 buffers (eco_hold.rst)
+signoff_first,2026-12-20,6_1_final,33.8,0,8.5,0,1,,final RTL (8d90318) in build/fcp; full sign-off: slack 69 of 69; netlist name clash, unrouted rate clock nets, GDS without fill (signoff_first.rst)
