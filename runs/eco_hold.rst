@@ -1,5 +1,5 @@
 ECO stage on a layout with its hold buffers taken out
-===================================================
+=====================================================
 
 ``make eco`` (``flow/eco.tcl``) reads the final database and its extraction, and keeps the layout as it is
 when every mode meets setup and hold at SS and FF. On the final layout in ``build/be`` it did so. To see the
