@@ -37,5 +37,5 @@ channel registers over wires that already hold most of the hold time. Nearly all
 sit on scan inputs (``SI``) in shift mode, where 8 ps of hold uncertainty and 5% OCV on trees of 250 ps at FF
 exceed the scan flops' clock-to-output.
 
-The lead is kept, since it costs no area. Figures at the end of this stage rest on estimated wires and on the
+The early SRAM clock is kept, since it costs no area. Figures at the end of this stage rest on estimated wires and on the
 typical-only SRAM views, so they are estimates.
