@@ -20,6 +20,13 @@ macros and every function check. What failed has three causes.
    PASS  bench        19 of 19 items passed, 321 s
    PASS  coverage     3 of 3 items passed, 333 s
    PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  constrained  26 of 26 items passed, 2654 s
+   PASS  clocks       27 of 27 items passed, 2655 s
+   PASS  exceptions   3 of 3 items passed, 2655 s
+   PASS  sdc          36 of 36 items passed, 2656 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL fcp (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir,
+   drc, lvs, parasitics, electrical
    ERROR rtl          0 of 1 items passed, 24 s
            error run: yosys exited with 1: .../layout/final.v:206496: ERROR: Cannot add cell `\lnk32_clk_rate'
            because a signal with the same name was already created
@@ -49,8 +56,8 @@ places one site (0.064 um) apart against 0.072 um of wide-metal spacing; two sit
 ============================= =====================================
 Figure (SS unless named)      Routed layout
 ============================= =====================================
-Setup WNS, func64 and func32  +33.8 ps
-Hold WNS, FF                  +8.5 ps
+Setup slack, sign-off         +47.9 ps (flow's own report +33.8 ps)
+Hold slack, sign-off          +8.4 ps
 Core insertion delay, skew    357.7 ps, 23.3 ps
 Link insertion delay, skew    413.3 ps, 14.9 ps
 Standard cells (fill aside)   49,783 with taps and buffers

@@ -1,0 +1,22 @@
+name,figure,value
+fcp,bench_beats_after_lane_ready_low,11
+fcp,bench_cell_allocations,1398
+fcp,bench_credit_latency_ns,5.407
+fcp,bench_cut_through_latency_ns,20.129
+fcp,bench_cycles,23018
+fcp,bench_rate_switch_ns,13.99
+fcp,bench_register_access_cycles,7
+fcp,bench_rx_words_per_link_cycle,1
+fcp,bench_xbar_words_per_core_cycle,1
+fcp,cell_area_um2,7495.26
+fcp,core_area_um2,34110.2
+fcp,die_area_um2,34977.1
+fcp,excepted_endpoints,3922
+fcp,exceptions,27
+fcp,hold_slack_ns,0.008416
+fcp,max_delays_ns,0.94118
+fcp,period_ns,0.94118
+fcp,setup_slack_ns,0.047927
+fcp,synth_cells,41277
+fcp,timed_endpoints,57428
+fcp,wire_length_um,402545
