@@ -6,7 +6,7 @@ PARAMS ?=
 RTL ?= rtl/fcp_pkg.sv $(filter-out rtl/fcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 DESIGN_JSON ?= design.json
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-MODES := func64 func32 shift
+MODES := func64 func32 shift capture
 PLACED := 3_5_place_detail
 GLOBAL := 3_3_place_global
 

@@ -57,7 +57,7 @@ foreach launch $::fcp_crossing_clocks {
 
 # Asynchronous ports carry a zero delay on a clock of their own domain only so that the timer follows their
 # paths; the bound below is what constrains them.
-if {$::fcp_mode eq "shift"} {
+if {$::fcp_mode in {shift capture}} {
   set reset_clocks {rst_core_n scan_clk rst_lnk_n scan_clk rst_mgmt_n scan_clk}
   set rate_clock scan_clk
 } else {
@@ -85,8 +85,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports lnk_rate_busy
 set_false_path -hold -to [get_ports lnk_rate_busy]
 
 # In the functional modes the scan outputs follow functional flops and only the tester reads them, on
-# scan_clk, so they are bounded like a crossing.
-if {$::fcp_mode ne "shift"} {
+# scan_clk, so they are bounded like a crossing. In shift and capture they are ports on scan_clk.
+if {$::fcp_mode ni {shift capture}} {
   set_output_delay 0 -clock scan_clk [get_ports scan_out*]
   set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]

@@ -8,7 +8,7 @@ set_load 8 [get_ports xbar_*]
 source /opt/signoff/sdc.tcl
 
 # Budget each interface against its clock, which the mode file names for the link
-if {$::fcp_mode ne "shift"} {
+if {$::fcp_mode ni {shift capture}} {
 
   # Link interface, 40% of the link period
   set link_period [get_property [get_clocks $::fcp_link_clock] period]
@@ -41,16 +41,17 @@ if {$::fcp_mode ne "shift"} {
 
 } else {
 
-  # Every timed port in shift, 40% of the scan period
-  set shift_inputs [get_ports {lnk_rx_valid lnk_rx_data[*] lnk_rx_ctrl[*] lnk_rx_sync lnk_rdy_ack lnk_reset_done
+  # Every timed port in shift and capture, 40% of the scan period: the tester drives and strobes every pin on
+  # scan_clk in both
+  set test_inputs [get_ports {lnk_rx_valid lnk_rx_data[*] lnk_rx_ctrl[*] lnk_rx_sync lnk_rdy_ack lnk_reset_done
                                lnk_tx_start lnk_tx_lane[*] xbar_ready xbar_lane_ready[*] reg_req reg_wr reg_addr[*]
                                reg_wdata[*] scan_in[*]}]
-  set shift_outputs [get_ports {lnk_rdy_req lnk_rdy_kind lnk_rdy_lane[*] lnk_reset_req lnk_tx_credit[*] xbar_valid
+  set test_outputs [get_ports {lnk_rdy_req lnk_rdy_kind lnk_rdy_lane[*] lnk_reset_req lnk_tx_credit[*] xbar_valid
                                 xbar_data[*] xbar_sof xbar_eof xbar_lane[*] xbar_delim[*] xbar_words[*] reg_ack
                                 reg_rdata[*] scan_out[*]}]
   set outside [at_mean_arrival scan_clk]
-  set_input_delay {*}$outside -max 4000 $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
-  set_output_delay {*}$outside -max 4000 $shift_outputs
-  set_output_delay {*}$outside -min 0 $shift_outputs
+  set_input_delay {*}$outside -max 4000 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_output_delay {*}$outside -max 4000 $test_outputs
+  set_output_delay {*}$outside -min 0 $test_outputs
 }

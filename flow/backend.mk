@@ -125,7 +125,8 @@ check-views:
 	  $(VIEW_LAYOUT) flow/odb_readback.tcl > $(VIEW_CHECKS)/odb_readback.log 2>&1 || exit 2
 	@$(call PORT_REPORTS,$(VIEW_CHECKS))
 	@$(call SDC_REPORTS,$(VIEW_CHECKS),$(VIEWS),$(MODES))
-	python3 scripts/check_views.py --views $(VIEWS) --layout $(BUILD)/$(FINAL) --reports $(VIEW_CHECKS)
+	python3 scripts/check_views.py --views $(VIEWS) --layout $(BUILD)/$(FINAL) --reports $(VIEW_CHECKS) \
+	  --modes "$(MODES)"
 
 # The same check on doctored views, which it must refuse: one pin of the abstract moved by a pin pitch, and
 # one input budget of func64 made 25 ps longer. The other views are linked, not copied.

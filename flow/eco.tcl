@@ -33,7 +33,6 @@ set ::clock_tree_built 1
 
 # Time every mode at SS and FF on the final extraction, read ahead of the constraints because their port
 # budgets count from the mean clock arrival that the wires give
-set modes {func64 func32 shift}
 foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_ss -mode $mode -liberty $slow_libs
@@ -106,7 +105,7 @@ proc report_stage {file} {
   with_output_to_variable total {report_tns -min -digits 1}
   puts $out "hold_tns_ps [lindex $total end]"
   set domains {core core_clk link lnk64_clk mgmt mgmt_clk}
-  foreach mode {func64 func32 shift} {
+  foreach mode $::modes {
     set_mode $mode
     foreach {domain clock} $domains {
       if {$mode eq "func32" && $domain eq "link"} {
@@ -117,7 +116,7 @@ proc report_stage {file} {
         if {$mode eq "func64"} {
           set members($domain,$corner) [clock_sinks $clock [get_name $scene]]
         }
-        if {$mode eq "shift"} {
+        if {$mode in $::test_modes} {
           lassign [clock_summary scan_clk [get_name $scene] $members($domain,$corner)] count mean low high
         } else {
           lassign [clock_summary $clock [get_name $scene]] count mean low high

@@ -91,7 +91,7 @@ proc report_stage {file} {
   with_output_to_variable total {report_tns -min -digits 1}
   puts $out "hold_tns_ps [lindex $total end]"
   set domains {core core_clk link lnk64_clk mgmt mgmt_clk}
-  foreach mode {func64 func32 shift} {
+  foreach mode $::modes {
     set_mode $mode
     foreach {domain clock} $domains {
       if {$mode eq "func32" && $domain eq "link"} {
@@ -102,7 +102,7 @@ proc report_stage {file} {
         if {$mode eq "func64"} {
           set members($domain,$corner) [clock_sinks $clock [get_name $scene]]
         }
-        if {$mode eq "shift"} {
+        if {$mode in $::test_modes} {
           lassign [clock_summary scan_clk [get_name $scene] $members($domain,$corner)] count mean low high
         } else {
           lassign [clock_summary $clock [get_name $scene]] count mean low high
@@ -138,7 +138,6 @@ write_spef $build_dir/6_1_final.spef
 
 # Time every mode at SS and FF on the extracted wires. The constraints are read after the parasitics,
 # because their port budgets count from the mean clock arrival that the wires give.
-set modes {func64 func32 shift}
 foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_ss -mode $mode -liberty $slow_libs

@@ -9,6 +9,10 @@ set vt_list {R L SL}
 set macros {fakeram7_256x256 fakeram7_256x32 fakeram7_64x28}
 set main_mode func64
 
+# Modes the flow times and repairs, and those in which scan_clk drives every root
+set modes {func64 func32 shift capture}
+set test_modes {shift capture}
+
 # Floorplan. The outline is fixed in rows and sites, so that a later synthesis run cannot move it. It was
 # derived once from the netlist synthesized at RTL freeze, as the physical design page shows: 53% of the core
 # to the cells before scan and the seven SRAMs, a 2.2:1 die around a 1.08 um margin, which gave 459 rows of

@@ -831,7 +831,7 @@ def main():
     parser.add_argument("--layout", required=True, help="final layout, without extension (.def, .gds, .spef, .odb)")
     parser.add_argument("--reports", required=True, help="folder of the port timing and constraint reports")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--modes", default="func64 func32 shift")
+    parser.add_argument("--modes", default="func64 func32 shift capture")
     parser.add_argument("--corners", default="ss tt ff")
     parser.add_argument("--only", default="lef,gds,netlist,spef,database,liberty,sdc",
                         help="comma-separated checks to run")

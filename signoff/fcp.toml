@@ -25,6 +25,10 @@ sdc = ["constraints/func32.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.sv"]
@@ -86,6 +90,29 @@ scheme = "reset"
 from = ["rst_core_n", "rst_lnk_n", "rst_mgmt_n"]
 modes = ["func64", "func32"]
 reason = "each reset pin enters every domain through its own reset synchronizer"
+
+# In capture scan_clk clocks every domain's reset synchronizer, while the reset pins stay asynchronous
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lnk_n", "rst_mgmt_n"]
+modes = ["capture"]
+reason = "in capture each reset pin still enters every domain through its own reset synchronizer, which scan_clk clocks"
+
+# In capture the rate mux's enables are free: each link clock's enable reaches the other clock's request
+# register, and the 32GFC enable reaches the link domain, which scan_clk clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.u_en64", "u_rate_mux.u_en32"]
+to = ["u_rate_mux.u_req32", "u_rate_mux.u_req64"]
+modes = ["capture"]
+reason = "break-before-make: each clock's enable enters the other clock's request register, the first of the two registers (request, then enable) that synchronize the select on that clock; the functional modes hold both enables by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.u_en32"]
+to = ["u_decoder.u_rate_sync.u_stage0"]
+modes = ["capture"]
+reason = "the 32GFC enable reaches the link domain only through the two-register synchronizer u_decoder.u_rate_sync"
 
 [[crossing]]
 scheme = "other"
