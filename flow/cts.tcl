@@ -234,28 +234,50 @@ foreach inst $root_buffers {
   set_dont_touch $inst
 }
 
-# Hang each SRAM clock pin, through a buffer of its own, on the core tree net that makes it arrive sram_early
-# ps before the registers' mean at SS. The early clock covers the SRAMs' 50 ps hold time, so that their
-# inputs need almost no hold buffers, and costs the same time on the paths into them. The buffer stands
-# halfway between the tree net's driver and the pin, so that the 25 fF clock pin does not slow the registers
-# on that net and each half of the long wire is short.
+# Hang each SRAM clock pin, through a buffer of its own, on a trunk of the core tree that makes it arrive
+# sram_early ps before the registers' mean at SS. The early clock covers the SRAMs' 50 ps hold time, so that
+# their inputs need almost no hold buffers, and costs the same time on the paths into them. The buffer stands
+# halfway between the trunk and the pin, so that each half of the long wire is short.
+#
+# The trunk is a buffer of its own beside the tree's root buffer, on the root net. Hung on the root net itself,
+# the seven SRAM branches put about 80 um of wire along the north edge and 12 fF on it, which slowed the
+# root and every level below it and made the core tree 25 ps late; hung on the nets below the root, they
+# slowed that level instead (runs/core_insertion.rst).
 set sram_early 70
 set sram_reach 200.0
 set sram_buffer BUFx12f_ASAP7_75t_R
 set sram_buffer_delay 35.0
 lassign [clock_summary core_clk ss] count core_mean
-set behind_root {}
-set pending [list [[[$block findInst u_core_tmux.u_out_nand] findITerm Y] getNet]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
+set net [[[$block findInst u_core_tmux.u_out_nand] findITerm Y] getNet]
+set core_root {}
+while {$core_root eq ""} {
+  set next {}
   foreach load [$net getITerms] {
     set inst [$load getInst]
-    if {[$load isInputSignal] && [[$inst getMaster] getName] in $clock_buffers && $inst ni $behind_root} {
-      lappend behind_root $inst
-      lappend pending [[$inst findITerm Y] getNet]
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {$inst in [lmap buffer $root_buffers {$block findInst [get_full_name $buffer]}]} {
+      set next [[$inst findITerm Y] getNet]
+    } elseif {[[$inst getMaster] getName] in $clock_buffers} {
+      set core_root $inst
     }
   }
+  if {$core_root eq "" && $next eq ""} {
+    error "cts: no root buffer of the core tree on [$net getName]"
+  }
+  set net $next
 }
+set sram_trunk [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_trunk]
+[$sram_trunk findITerm A] connect [[$core_root findITerm Y] getNet]
+[$sram_trunk findITerm Y] connect [odb::dbNet_create $block sram_clock_trunk_net]
+lassign [$core_root getLocation] root_x root_y
+$sram_trunk setLocation [expr {$root_x + 2 * $dbu}] $root_y
+$sram_trunk setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+puts "cts: SRAM clock trunk beside [$core_root getName], the core tree's root buffer"
+set behind_root [list $sram_trunk]
 set candidates {}
 foreach inst $behind_root {
   set out [get_pins [$inst getName]/Y]
@@ -344,14 +366,13 @@ foreach iterm $sram_pins {
   puts [format "cts: %s clock from %s through %d delay buffers, arrives at %.1f ps, planned %.1f" $name \
     [$net getName] $added $arrival $target]
 }
-foreach inst $sram_buffers {
+foreach inst [concat $sram_buffers [list [get_cells sram_clock_trunk]]] {
   set_dont_touch $inst
 }
 estimate_parasitics -placement
 
 # Read every mode again with the tree built, so that port budgets count from the mean arrival, and time each
 # at SS and FF
-set modes {func64 func32 shift}
 foreach mode $modes {
   set_mode $mode
   if {$mode ne $main_mode} {
@@ -447,7 +468,7 @@ proc report_stage {file} {
   with_output_to_variable total {report_tns -min -digits 1}
   puts $out "hold_tns_ps [lindex $total end]"
   set domains {core core_clk link lnk64_clk mgmt mgmt_clk}
-  foreach mode {func64 func32 shift} {
+  foreach mode $::modes {
     set_mode $mode
     foreach {domain clock} $domains {
       if {$mode eq "func32" && $domain eq "link"} {
@@ -458,7 +479,7 @@ proc report_stage {file} {
         if {$mode eq "func64"} {
           set members($domain,$corner) [clock_sinks $clock [get_name $scene]]
         }
-        if {$mode eq "shift"} {
+        if {$mode in $::test_modes} {
           lassign [clock_summary scan_clk [get_name $scene] $members($domain,$corner)] count mean low high
         } else {
           lassign [clock_summary $clock [get_name $scene]] count mean low high
