@@ -1,11 +1,13 @@
 # Link clock duty cycle
 
-# Time the link clock from its pins to the link root at one corner, on the final layout's parasitics. The
-# limit is the specification's 5 ps of distortion at every corner.
+# Time the link clock from its pins to the link root at one corner, on the final layout's parasitics. At
+# 425 MHz the limit is the block's share of the phase margin, 2 ps of the 6.5 ps between 1,176.5 ps and the
+# 1,170 ps floor, as the integration notes split it with the chip; at 212.5 MHz it is the specification's
+# 5 ps of distortion at every corner.
 source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(FCP_CORNER)
-set limit 5.0
+set limits {lnk64_clk 2.0 lnk32_clk 5.0}
 set figures $build_dir/checks/duty_cycle.txt
 set tag [string toupper $corner]
 
@@ -57,6 +59,7 @@ foreach {link_mode link_clock} {func64 lnk64_clk func32 lnk32_clk} {
   set rise [expr {[edge_arrival $root $link_clock rise $link_mode] - [edge_arrival $link_clock $link_clock rise $link_mode]}]
   set fall [expr {[edge_arrival $root $link_clock fall $link_mode] - [edge_arrival $link_clock $link_clock fall $link_mode]}]
   set distortion [expr {abs($rise - $fall)}]
+  set limit [dict get $limits $link_clock]
   lappend lines [format "%s_%s_rise_ps=%.2f" $link_clock $corner $rise]
   lappend lines [format "%s_%s_fall_ps=%.2f" $link_clock $corner $fall]
   lappend lines [format "%s_%s_distortion_ps=%.2f" $link_clock $corner $distortion]

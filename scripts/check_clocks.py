@@ -2,6 +2,7 @@
 """Clock skew, insertion delay and link duty cycle"""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -13,10 +14,23 @@ CHECK = "check_clocks"
 SKEW_LIMIT_PS = 80.0
 CORE_INSERTION_PS = 350.0
 LINK_INSERTION_PS = 420.0
-INSERTION_TOLERANCE_PS = 40.0
 DISTORTION_LIMIT_PS = 5.0
 
-MODES = ("func64", "func32", "shift")
+# Insertion tolerance that the chip can absorb at each interface, as the physical design page derives it: half
+# of the clock's setup uncertainty (3% of the period), the other half being the chip's own tree. The link
+# tree serves both rates, so the 425 MHz clock's uncertainty binds.
+CORE_TOLERANCE_PS = 0.5 * 28.24
+LINK_TOLERANCE_PS = 0.5 * 70.59
+
+# The block's share of the 425 MHz phase margin (1,176.5 ps against the 1,170 ps floor at the link root), as
+# the integration notes split it; the chip keeps 4.4 ps at the pins. At 212.5 MHz the phase is 2,352.9 ps and
+# the specification's 5 ps stands.
+DISTORTION_SHARE_PS = {"lnk64_clk": 2.0, "lnk32_clk": DISTORTION_LIMIT_PS}
+
+MODES = ("func64", "func32", "shift", "capture")
+TEST_MODES = ("shift", "capture")
+SIGNOFF_CLOCKS = {("func64", "core"): "core_clk", ("func64", "link"): "lnk64_clk",
+                  ("func32", "core"): "core_clk", ("func32", "link"): "lnk32_clk"}
 DOMAINS = ("core", "link", "mgmt")
 LINK_CLOCKS = {"func64": "lnk64_clk", "func32": "lnk32_clk"}
 
@@ -63,7 +77,7 @@ def read_figures(path, pattern):
 
 
 def tree_name(mode, domain):
-    if mode == "shift":
+    if mode in TEST_MODES:
         return f"scan_clk ({domain} tree)"
     if domain == "link":
         return LINK_CLOCKS[mode]
@@ -78,8 +92,12 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS)
     parser.add_argument("--core-insertion", type=float, default=CORE_INSERTION_PS)
     parser.add_argument("--link-insertion", type=float, default=LINK_INSERTION_PS)
-    parser.add_argument("--insertion-tolerance", type=float, default=INSERTION_TOLERANCE_PS)
-    parser.add_argument("--distortion-limit", type=float, default=DISTORTION_LIMIT_PS)
+    parser.add_argument("--core-tolerance", type=float, default=CORE_TOLERANCE_PS)
+    parser.add_argument("--link-tolerance", type=float, default=LINK_TOLERANCE_PS)
+    parser.add_argument("--lnk64-distortion", type=float, default=DISTORTION_SHARE_PS["lnk64_clk"])
+    parser.add_argument("--lnk32-distortion", type=float, default=DISTORTION_SHARE_PS["lnk32_clk"])
+    parser.add_argument("--signoff-report", help="sign-off report.json, whose mean clock arrivals at SS are held to "
+                        "the same tolerance")
     parser.add_argument("--clock-corners", default="ss,ff", help="corners of the layout report")
     parser.add_argument("--insertion-corner", default="ss")
     parser.add_argument("--duty-corners", default="ss,tt,ff")
@@ -88,6 +106,8 @@ def main():
     clock_corners = [corner for corner in args.clock_corners.split(",") if corner]
     duty_corners = [corner for corner in args.duty_corners.split(",") if corner]
     targets = {"core": args.core_insertion, "link": args.link_insertion}
+    tolerances = {"core": args.core_tolerance, "link": args.link_tolerance}
+    distortion_limits = {"lnk64_clk": args.lnk64_distortion, "lnk32_clk": args.lnk32_distortion}
 
     if os.path.exists(args.figures):
         os.remove(args.figures)
@@ -127,11 +147,25 @@ def main():
                     distortions.append((clock, corner, duty[name]))
                 else:
                     absent.append(name)
+        signoff_means = {}
+        if args.signoff_report:
+            say(f"reading {args.signoff_report}")
+            with open(args.signoff_report) as handle:
+                figures = json.load(handle).get("figures")
+            if not isinstance(figures, dict):
+                raise CheckError(f"{args.signoff_report} holds no figures")
+            for (mode, domain), clock in SIGNOFF_CLOCKS.items():
+                name = f"clock_arrival_{clock}_{mode}_{args.insertion_corner.upper()}_ns"
+                value = figures.get(name)
+                if isinstance(value, (int, float)) and math.isfinite(value) and value > 0.0:
+                    signoff_means[(mode, domain)] = 1000.0 * value
+                else:
+                    absent.append(f"{name} in {args.signoff_report}")
         if absent:
             for name in absent:
                 say(f"missing figure: {name}")
             raise CheckError(f"expected figures missing: {len(absent)}")
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, ValueError) as error:
         say(f"cannot check: {error}")
         say("FAIL")
         return 2
@@ -146,29 +180,35 @@ def main():
         if state == "FAIL":
             misses.append(f"skew of {tree} in {mode} at {corner} is {skew:.1f} ps, over {args.skew_limit:g} ps")
 
-    # Mean insertion delay of the core and link trees in the functional modes
+    # Mean insertion delay of the core and link trees in the functional modes, on the flow's extraction and,
+    # where given, on the sign-off's
     offsets = []
-    for mode in LINK_CLOCKS:
-        for domain, target in targets.items():
-            tree = tree_name(mode, domain)
-            mean = means[(mode, args.insertion_corner, domain)]
-            offset = mean - target
-            offsets.append((abs(offset), f"{mode}_{domain}", offset))
-            state = "ok" if abs(offset) <= args.insertion_tolerance else "FAIL"
-            say(f"insertion {mode} {args.insertion_corner} {tree}: {mean:.1f} ps, "
-                f"{target:g} +/- {args.insertion_tolerance:g} ps: {state}")
-            if state == "FAIL":
-                misses.append(f"insertion delay of {tree} in {mode} at {args.insertion_corner} is {mean:.1f} ps, "
-                              f"{offset:+.1f} ps from {target:g} ps, beyond {args.insertion_tolerance:g} ps")
+    sources = [("flow", {(mode, domain): means[(mode, args.insertion_corner, domain)]
+                         for mode in LINK_CLOCKS for domain in targets})]
+    if args.signoff_report:
+        sources.append(("sign-off", signoff_means))
+    for source, figures in sources:
+        for mode in LINK_CLOCKS:
+            for domain, target in targets.items():
+                tree = tree_name(mode, domain)
+                mean = figures[(mode, domain)]
+                offset = mean - target
+                tolerance = tolerances[domain]
+                offsets.append((abs(offset), f"{source}_{mode}_{domain}", offset))
+                state = "ok" if abs(offset) <= tolerance else "FAIL"
+                say(f"insertion ({source}) {mode} {args.insertion_corner} {tree}: {mean:.1f} ps, "
+                    f"{target:g} +/- {tolerance:.1f} ps: {state}")
+                if state == "FAIL":
+                    misses.append(f"insertion delay of {tree} in {mode} at {args.insertion_corner} ({source}) is "
+                                  f"{mean:.1f} ps, {offset:+.1f} ps from {target:g} ps, beyond {tolerance:.1f} ps")
 
     # Duty-cycle distortion from the link pins to the link root
     for clock, corner, distortion in distortions:
-        state = "ok" if distortion <= args.distortion_limit else "FAIL"
-        say(f"duty cycle {clock} {corner}: {distortion:.2f} ps of distortion, at most "
-            f"{args.distortion_limit:g} ps: {state}")
+        limit = distortion_limits[clock]
+        state = "ok" if distortion <= limit else "FAIL"
+        say(f"duty cycle {clock} {corner}: {distortion:.2f} ps of distortion, at most {limit:g} ps: {state}")
         if state == "FAIL":
-            misses.append(f"duty-cycle distortion of {clock} at {corner} is {distortion:.2f} ps, "
-                          f"over {args.distortion_limit:g} ps")
+            misses.append(f"duty-cycle distortion of {clock} at {corner} is {distortion:.2f} ps, over {limit:g} ps")
 
     # Write the worst of each kind
     worst_skew = max(skews, key=lambda item: item[3])
@@ -180,6 +220,8 @@ def main():
         for mode in LINK_CLOCKS:
             for domain in targets:
                 out.write(f"clock_insertion_{mode}_{domain}_ps={means[(mode, args.insertion_corner, domain)]:.1f}\n")
+                if (mode, domain) in signoff_means:
+                    out.write(f"clock_insertion_signoff_{mode}_{domain}_ps={signoff_means[(mode, domain)]:.1f}\n")
         out.write(f"clock_insertion_offset_worst_ps={worst_offset[2]:+.1f}\n")
         for clock in LINK_CLOCKS.values():
             worst = max(distortion for name, corner, distortion in distortions if name == clock)

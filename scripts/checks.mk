@@ -15,6 +15,7 @@ RATE_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 SYNTH_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 CLOCKS_REPORT ?= $(CHECKS_BUILD)/$(or $(FINAL),6_2_eco).txt
 CLOCKS_DUTY ?= $(CHECKS_BUILD)/checks/duty_cycle.txt
+CLOCKS_SIGNOFF ?= build/signoff/fcp/report.json
 
 .PHONY: checks check-scan check-xprop check-slvt check-chains check-rate-switch check-clocks check-clocks-fails \
         checks-selftest
@@ -45,13 +46,14 @@ check-rate-switch:
 	python3 scripts/check_rate_switch.py --netlist $(RATE_NETLIST) \
 	  --figures $(CHECKS_FIGURES)/rate_switch.txt --work $(CHECKS_WORK)/rate_switch
 
-# Skew, insertion delay and link duty cycle of the final layout
+# Skew, insertion delay and link duty cycle of the final layout, with the sign-off run's mean clock arrivals
 check-clocks:
 	python3 scripts/check_clocks.py --report $(CLOCKS_REPORT) --duty $(CLOCKS_DUTY) \
-	  --figures $(CHECKS_FIGURES)/clocks.txt
+	  --signoff-report $(CLOCKS_SIGNOFF) --figures $(CHECKS_FIGURES)/clocks.txt
 
-# The same check on copies with the core skew at SS raised to 95 ps, the 64GFC link tree 50 ps late and the
-# 32GFC distortion at FF at 5.5 ps, each of which it must refuse
+# The same check on copies with the core skew at SS raised to 95 ps, the 64GFC link tree 50 ps late, the core
+# tree 15 ps late, the 32GFC distortion at FF at 5.5 ps and the 64GFC one at SS at 2.1 ps, each of which it
+# must refuse
 check-clocks-fails: SELFTEST := $(CHECKS_WORK)/clocks
 check-clocks-fails:
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
@@ -61,6 +63,13 @@ check-clocks-fails:
 	sed -E 's/^(clock_func64_ss_link_mean_ps) .*/\1 470.0/' $(CLOCKS_REPORT) > $(SELFTEST)/insertion.txt
 	$(call expect_miss,clocks_insertion,miss: insertion delay of lnk64_clk,python3 scripts/check_clocks.py \
 	  --report $(SELFTEST)/insertion.txt --duty $(CLOCKS_DUTY) --figures $(SELFTEST)/insertion_figures.txt)
+	sed -E 's/^(clock_func32_ss_core_mean_ps) .*/\1 365.0/' $(CLOCKS_REPORT) > $(SELFTEST)/core_insertion.txt
+	$(call expect_miss,clocks_core_insertion,miss: insertion delay of core_clk in func32 at ss (flow),python3 \
+	  scripts/check_clocks.py --report $(SELFTEST)/core_insertion.txt --duty $(CLOCKS_DUTY) \
+	  --figures $(SELFTEST)/core_insertion_figures.txt)
+	sed -E 's/^(lnk64_clk_ss_distortion_ps)=.*/\1=2.10/' $(CLOCKS_DUTY) > $(SELFTEST)/duty_share.txt
+	$(call expect_miss,clocks_duty_share,miss: duty-cycle distortion of lnk64_clk at ss,python3 scripts/check_clocks.py \
+	  --report $(CLOCKS_REPORT) --duty $(SELFTEST)/duty_share.txt --figures $(SELFTEST)/duty_share_figures.txt)
 	sed -E 's/^(lnk32_clk_ff_distortion_ps)=.*/\1=5.50/' $(CLOCKS_DUTY) > $(SELFTEST)/duty_cycle.txt
 	$(call expect_miss,clocks_duty_cycle,miss: duty-cycle distortion of lnk32_clk at ff,python3 scripts/check_clocks.py \
 	  --report $(CLOCKS_REPORT) --duty $(SELFTEST)/duty_cycle.txt --figures $(SELFTEST)/duty_figures.txt)
