@@ -104,8 +104,9 @@ reason = "in capture each reset pin still enters every domain through its own re
 scheme = "synchroniser"
 from = ["u_rate_mux.u_en64", "u_rate_mux.u_en32"]
 to = ["u_rate_mux.u_req32", "u_rate_mux.u_req64"]
+gated_by = ["lnk_rate_sel"]
 modes = ["capture"]
-reason = "break-before-make: each clock's enable enters the other clock's request register, the first of the two registers (request, then enable) that synchronize the select on that clock; the functional modes hold both enables by case analysis"
+reason = "break-before-make: each clock's enable enters the other clock's request register, the first of the two registers (request, then enable) that synchronize the select on that clock, where it joins the rate select; the functional modes hold both enables by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"
