@@ -41,6 +41,139 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name fcp_top_${mode}_$corner $views/fcp_top_${mode}_$corner.lib
 puts "views: fcp_top_${mode}_$corner.lib written"
 
+# The model generator follows no arc between two outputs of one cell (CON to SN of the full adders), so a
+# setup or hold check reached through such an arc is missing from the model. Each check of the model is
+# therefore timed again at its first table point, without port delays or clock uncertainty, and a check
+# that the timer finds worse is swept over the table's slews and written with the worse of both values.
+set model_file $views/fcp_top_${mode}_$corner.lib
+set source [open $model_file r]
+set lines [split [read $source] "\n"]
+close $source
+
+# Read the templates and the check tables
+set templates {}
+set kind ""
+set tables {}
+set pin ""
+set template ""
+for {set number 0} {$number < [llength $lines]} {incr number} {
+  set line [lindex $lines $number]
+  if {[regexp {^\s*lu_table_template\((\S+)\) \{} $line -> template]} {
+    continue
+  } elseif {$template ne "" && [regexp {^\s*(variable_[12]|index_[12])\s*[:(]\s*"?([^";)]+)} $line -> key value]} {
+    dict set templates $template $key [string trim $value]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set template ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+    set kind ""
+  } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+  } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\) \{} $line -> edge table_template]} {
+    set first [expr {$number + 1}]
+    set last $first
+    while {![string match {*);} [lindex $lines $last]]} {
+      incr last
+    }
+    set rows [lmap row [lrange $lines $first $last] {split [string trim $row { values("\\);,}] ,}]
+    dict set tables [list $pin $related $kind $edge] [list $table_template $first $last $rows]
+  } elseif {[regexp {^\s*\}} $line] && $template ne ""} {
+    set template ""
+  }
+}
+foreach {name fields} $templates {
+  if {[dict get $fields variable_1] ne "related_pin_transition" ||
+      ([dict exists $fields variable_2] && [dict get $fields variable_2] ne "constrained_pin_transition")} {
+    dict unset templates $name
+  }
+}
+puts "views: [dict size $tables] check tables read back"
+
+# Time every port against its clocks without port delays or clock uncertainty
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set inputs {}
+foreach object [all_inputs] {
+  dict set inputs [get_full_name $object] $object
+}
+set delayed {}
+foreach key [dict keys $tables] {
+  lassign $key pin related
+  if {[dict exists $delayed $pin $related]} {
+    continue
+  }
+  set add [expr {[dict exists $delayed $pin] ? "-add_delay" : ""}]
+  set_input_delay -clock [get_clocks $related] {*}$add 0 [dict get $inputs $pin]
+  dict set delayed $pin $related 1
+}
+
+proc check_value {port related kind edge} {
+  set side [expr {$kind eq "setup" ? "max" : "min"}]
+  foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_unconstrained] || [$end is_path_delay] || [$end target_clk] eq "NULL" ||
+        [get_name [$end target_clk]] ne $related} {
+      continue
+    }
+    if {$kind eq "setup"} {
+      return [expr {([$end target_clk_time] - [$end slack]) * 1e12}]
+    }
+    return [expr {(-[$end slack] - [$end target_clk_time]) * 1e12}]
+  }
+  return ""
+}
+
+# Sweep each check that the model gives too small
+set corrected 0
+dict for {key table} $tables {
+  lassign $key pin related kind edge
+  lassign $table table_template first last rows
+  set port [dict get $inputs $pin]
+  set timed [check_value $port $related $kind $edge]
+  if {$timed eq "" || $timed <= [lindex $rows 0 0] + 0.01} {
+    continue
+  }
+  if {![dict exists $templates $table_template]} {
+    error "views: $kind table of $pin has template $table_template, which has no slew axes"
+  }
+  set clock_port [get_property [get_clocks $related] sources]
+  set new_rows {}
+  set row_index 0
+  foreach clock_slew [split [dict get $templates $table_template index_1] ,] {
+    set_input_transition $clock_slew $clock_port
+    set new_row {}
+    set column_index 0
+    foreach data_slew [split [dict get $templates $table_template index_2] ,] {
+      set_input_transition $data_slew $port
+      set value [check_value $port $related $kind $edge]
+      set model [lindex $rows $row_index $column_index]
+      lappend new_row [format %.2f [expr {max($value, $model)}]]
+      incr column_index
+    }
+    lappend new_rows $new_row
+    incr row_index
+  }
+  set_input_transition 0 $clock_port
+  set_input_transition 0 $port
+  puts "views: $kind $edge of $pin against $related raised from [lindex $rows 0 0] to [lindex $new_rows 0 0] ps"
+  set count [llength $new_rows]
+  for {set row_index 0} {$row_index < $count} {incr row_index} {
+    set text "\"[join [lindex $new_rows $row_index] ,]\""
+    if {$row_index == 0} {
+      set text "values($text"
+    }
+    append text [expr {$row_index == $count - 1 ? ");" : ",\\"}]
+    lset lines [expr {$first + $row_index}] " $text"
+  }
+  incr corrected
+}
+
+# Write the corrected model
+if {$corrected} {
+  set target [open $model_file.new w]
+  puts -nonewline $target [join $lines "\n"]
+  close $target
+  file rename -force $model_file.new $model_file
+}
+puts "views: $corrected check tables corrected"
+
 # The layout views come from the slow session of the main mode
 if {$corner ne "ss" || $mode ne $main_mode} {
   exit
