@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CORNERS := ss tt ff
 
-.PHONY: cts route finish gds picture views eco duty-cycle
+.PHONY: cts route finish gds picture views eco duty-cycle capture-account
 
 # Clock trees, SRAM clocks, insertion delay and repair in every mode
 cts: place
@@ -67,6 +67,15 @@ duty-cycle: eco
 	  rm -f $(BUILD)/checks/duty_cycle.txt && \
 	  $(foreach corner,$(CORNERS),FCP_CORNER=$(corner) FCP_FINAL=$(FINAL) $(BACKEND) flow/duty_cycle.tcl &&) true)
 	@cat $(BUILD)/checks/duty_cycle.txt
+
+# Endpoints that capture times against those of shift, by class, with their worst setup and hold slack at
+# SS and FF on the final extraction (the account in runs/hold_buffers.rst)
+capture-account: eco
+	@mkdir -p $(BUILD)/checks
+	$(call stage,capture_account,$(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef $(BACKEND_COMMON) flow/capture_account.tcl,\
+	  $(BUILD)/checks/capture_account.txt,\
+	  FCP_FINAL=$(FINAL) FCP_ACCOUNT=$(BUILD)/checks/capture_account.txt $(BACKEND) flow/capture_account.tcl)
+	@cat $(BUILD)/checks/capture_account.txt
 
 # Hand-off views: the GDS with its fill cells, the abstract, the netlist, the database and DEF, the parasitics
 # of each corner, a timing view of each mode at each corner and each mode's constraints with the port budgets
