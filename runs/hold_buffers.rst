@@ -190,3 +190,43 @@ shift arrival at SS, core/link 442 / 501 / 257 ps      509 / 505 / 515 ps
 ============================== ======================= =======================
 
 The two layouts also differ in their power grid (``ir_drop.rst``), which does not touch hold.
+
+Release 1.1
+-----------
+
+Capture added no hold buffer. Two layouts built from the same placement, one timing the three modes of release
+1.0 and one with capture as well, inserted the same buffers and ended in byte-identical DEFs
+(``capture.rst``).
+
+The SRAM clock trunk (``core_insertion.rst``) moved the core tree about 20 ps earlier in every mode. The delay
+cells ahead of the core test mux's scan input stopped before passing the link tree's mean, which now left the
+core tree 31 ps before the link tree in shift and capture (520.5 against 551.5 ps at SS on estimates). That
+layout took 210 more hold buffers, on paths between the trees in the two test modes. The stage now stops at the
+delay cell that brings each tree nearest to the link tree's mean (core 551.9, mgmt 559.5, link 551.5 ps).
+
+Hold buffers by stage, and the flow's figures on the extraction (slack in ps):
+
+================================== ===================== ===================== =====================
+Figure                             release 1.0           SRAM trunk, old stop  release 1.1
+                                   (``build/fcp4``)      (``build/fcp``)       (``build/fcp5``)
+================================== ===================== ===================== =====================
+hold buffers, clock tree stage     776                   920                   859
+hold buffers, global route         185                   290                   123
+hold buffers, ECO stage            39                    0                     32
+hold buffers in all                1,000                 1,210                 1,014
+placed cells                       46,906                47,080                46,886
+setup, func64 and func32 at SS     +48.4                 +21.7                 +48.6
+hold, func64 and func32 at FF      +5.1                  +4.2                  +5.1
+hold, shift and capture at SS      +10.5                 +4.7                  +7.7
+hold, shift and capture at FF      +5.1                  +3.9                  +5.1
+core tree in shift at SS           508.5                 487.2                 521.8
+link tree in shift at SS           504.5                 508.3                 508.6
+mgmt tree in shift at SS           514.8                 514.6                 549.5
+================================== ===================== ===================== =====================
+
+The 1.0 layout had no capture mode; its shift figures stand for both test modes. The setup figure of the middle
+layout comes from one core path whose launch and capture hang on different leaves, not from the trunk.
+Sign-off figures and power of the release 1.1 layout are in ``signoff_release11.rst``.
+
+On the extraction the mgmt tree in shift came out 41 ps after the link tree, where the estimates had put it
+8 ps after, as in the earlier trial A above. The ECO stage repaired the 32 ends that this left under the margin.

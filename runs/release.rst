@@ -1,12 +1,12 @@
 Release 1.0 runs
 ================
 
-Both release runs were made at commit ``d7a7549``, which is tagged ``v1.0``.
+Both release runs were made at commit ``d7a7549``. The release is named by that commit.
 
 ``make signoff SIGNOFF_ARGS="-j 6"`` ran in a clean clone of that commit, with an empty build folder. It built
 the layout from synthesis through the ECO stage, the GDS, the views, the picture and the duty-cycle figures in
 about 14 minutes, ran the sign-off command (65 minutes, ``SIGNOFF PASS``, 29 checks passed, none open) and then
-the project's checks on the final layout, which all passed. Its final DEF is byte for byte the DEF of
+the project's checks on the final layout, which all passed, about 80 minutes in all on six threads. Its final DEF is byte for byte the DEF of
 ``build/fcp4`` that the recorded sign-off run judged (``signoff_final.rst``), and its record check found every
 main figure within 2% of ``runs/signoff.csv``.
 
