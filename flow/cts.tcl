@@ -386,10 +386,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Delay the scan clock into the core and mgmt test muxes until each tree's mean arrival in shift at SS lies
-# within half a delay cell of the link tree's. In shift and capture scan_clk drives all three trees, whose
-# insertion delays differ by up to 230 ps for the functional modes, and paths that cross between them would
-# take hold buffers. No functional clock passes these cells.
+# Delay the scan clock into the core and mgmt test muxes until each tree's mean arrival in shift at SS comes
+# up to the link tree's without passing it. In shift scan_clk drives all three trees, whose insertion delays
+# differ by up to 270 ps for the functional modes, and paths that cross between them would take hold buffers.
+# No functional clock passes these cells.
 proc shift_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -426,7 +426,7 @@ foreach tree {core mgmt} {
   unset_dont_touch $nand
   set mean [shift_arrival [dict get $shift_samples $tree]]
   set gain 30.0
-  for {set added 0} {$added < 16 && $mean + $gain / 2.0 <= $link_mean} {incr added} {
+  for {set added 0} {$added < 16 && $mean + $gain <= $link_mean} {incr added} {
     lappend scan_delay_buffers [insert_buffer -buffer_cell $root_delay_cell -load_pins $scan_pin -location $place \
       -buffer_name scan_${tree}_delay_buffer -net_name scan_${tree}_delay_net]
     estimate_parasitics -placement
