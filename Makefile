@@ -172,6 +172,6 @@ rate-switch: eco duty-cycle
 SIGNOFF_ARGS ?=
 signoff: gds views picture duty-cycle
 	@status=0; \
-	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
+	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) $(SIGNOFF_ARGS) --out build/signoff/fcp || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=$(FINAL) RATE_NETLIST=$(BUILD)/$(FINAL).v || status=1; \
 	exit $$status

@@ -15,7 +15,7 @@ RATE_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 SYNTH_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 CLOCKS_REPORT ?= $(CHECKS_BUILD)/$(or $(FINAL),6_2_eco).txt
 CLOCKS_DUTY ?= $(CHECKS_BUILD)/checks/duty_cycle.txt
-CLOCKS_SIGNOFF ?= build/signoff/report.json
+CLOCKS_SIGNOFF ?= build/signoff/fcp/report.json
 
 .PHONY: checks check-scan check-xprop check-slvt check-chains check-rate-switch check-clocks check-clocks-fails \
         checks-selftest
