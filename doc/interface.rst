@@ -64,7 +64,7 @@ Port                        Dir   Clock                Meaning
 ``rst_lnk_n``               in    asynchronous         Link domain reset, active low
 ``rst_mgmt_n``              in    asynchronous         Management domain reset, active low
 ``test_mode``               in    static               1 puts ``scan_clk`` on every clock root
-``scan_en``                 in    static               Scan shift enable
+``scan_en``                 in    static               Scan shift enable, 0 in capture
 ``scan_in[C-1:0]``          in    scan                 Scan chain inputs
 ``scan_out[C-1:0]``         out   scan                 Scan chain outputs
 =========================== ===== ==================== ================================================
@@ -345,5 +345,6 @@ progress when the rate changes is ended with EOFa; no other frame is lost.
 Test
 ----
 
-With ``test_mode`` at 1 every clock root takes ``scan_clk``. ``scan_en`` at 1 shifts the chains. The chains and
-the cells left off them are listed in the test notes.
+With ``test_mode`` at 1 every clock root takes ``scan_clk``. ``scan_en`` at 1 shifts the chains, and ``scan_en``
+at 0 gives a capture cycle, in which every flip-flop takes its functional input. The chains and the cells left
+off them are listed in the test notes.

@@ -1,7 +1,7 @@
 Physical design
 ===============
 
-The block is one flat ASAP7 layout with seven SRAM macros, closed in the modes func64, func32 and shift. This
+The block is one flat ASAP7 layout with seven SRAM macros, closed in the modes func64, func32, shift and capture. This
 page derives the floorplan, the power grid, the clock structure and the scan plan from the data flow. The
 scripts that build them are in ``flow/``; their settings are in ``flow/settings.tcl``, stage by stage.
 
@@ -77,18 +77,19 @@ Clocks
 Each functional root passes a test mux (``u_core_tmux``, ``u_lnk_tmux``, ``u_mgmt_tmux``) that selects
 ``scan_clk`` when ``test_mode`` is 1. The link root is the output of the glitch-free rate mux (``u_rate_mux``)
 behind which its test mux stands, and the link tree is built once behind both and must meet skew and hold at
-both rates and in shift. The input stage, the rate mux and the test muxes are NAND pairs, so rise and fall pass
-through the same inverting stages; duty-cycle distortion from the link pins to the link root is budgeted at
-5 ps, which keeps the 1,176.5 ps phases at 425 MHz above the 1.17 ns floor.
+both rates and in the two test modes. The input stage, the rate mux and the test muxes are NAND pairs, so rise
+and fall pass through the same inverting stages.
 
 =================== ================== ==================== =============================================
 Target              core_clk           link                 Note
 =================== ================== ==================== =============================================
-Insertion delay     350 ps             420 ps               mean at SS to the domain's flip-flops, within
-                                                            40 ps
+Insertion delay     350 ps             420 ps               mean at SS to the domain's flip-flops
+Insertion tolerance 14.1 ps            35.3 ps              half the setup uncertainty, derived below
 Skew                80 ps              80 ps                per domain and mode, over flip-flops
 Setup uncertainty   28.2 ps            70.6 / 141.2 ps      3% of the period
 Hold uncertainty    8 ps               8 ps
+Duty-cycle          none               2 ps at 425 MHz,     distortion from the link pins to the link
+distortion                             5 ps at 212.5 MHz    root, every corner, derived below
 =================== ================== ==================== =============================================
 
 Clock gates are left out of the skew. A gate's clock pin arrives ahead of the flip-flops behind it by the
@@ -98,13 +99,85 @@ gate's enable is timed against that early clock by the setup and hold checks in 
 Port budgets count from the mean clock arrival at the registers, so the constraints are read again after the
 clock trees are built.
 
-In shift ``scan_clk`` drives all three trees, which keep the insertion delays of the functional modes, so the
-mgmt tree would arrive about 270 ps before the core and link trees. Paths that cross between domains in the
-functional modes then become paths of one clock and would need about 1,900 hold buffers. The clock tree stage
-therefore puts delay cells ahead of the scan clock input of the core and mgmt test muxes until each tree's mean
-arrival in shift at SS comes up to the link tree's. No functional clock passes them. Hold repair may use the
-kit's hold cells (HB1xp67 to HB4xp67), which the bar on weak cells would otherwise take out, and it leaves
-ends that already meet its 5 ps margin alone.
+Insertion tolerance
+~~~~~~~~~~~~~~~~~~~
+
+The chip balances its registers at the crossbar and link interfaces to the planned insertion delays, 350 ps
+for ``core_clk`` and 420 ps for the link clock at SS. If the block's tree arrives later than its plan by some
+offset, every interface path moves by that offset. An output then leaves later, which the chip must take out
+of its setup budget on the path from the pin, and an input is captured later, which it must cover with
+minimum delay. The interface budgets fill the period on both sides (470 ps each way at the crossbar, 40% of
+the link period each way at the link, 0 ps minimum outside). The only term of an interface path that neither
+side's logic owns is the clock's setup uncertainty, 3% of the period, which has to cover jitter and the skew
+between the chip's register and the block's register together.
+
+The block takes half of that uncertainty for the error of its insertion delay and leaves the other half to
+the chip's own tree and the jitter. This gives 14.1 ps for ``core_clk`` (half of 28.24 ps) and 35.3 ps for the
+link tree (half of 70.59 ps). The link tree serves both rates, and the 425 MHz clock's uncertainty is the
+smaller. Both tolerances lie inside the 40 ps (half the skew budget) of the architecture. On the hold side an
+early tree asks the chip for as much more minimum delay on the block's outputs, and a late one on its inputs.
+The crossbar crosses the die, and its wires give far more than 14 ps. At the adjacent PCS the final link tree
+is 5.6 ps early, inside the 8 ps hold uncertainty. ``make check-clocks`` holds the mean arrival at SS to these
+tolerances on the flow's extraction and on the sign-off run's own extraction.
+
+Core tree
+~~~~~~~~~
+
+The ``core_clk`` pin and the core test mux sit at the north edge, and the core registers lie mostly in the
+south half around the banks. The tree builder puts its root buffer next to the test mux, and the root drives
+two second-level buffers about 100 um away. The seven SRAM clock pins are hung on the tree at a point that
+makes them arrive about 70 ps before the registers, which covers the SRAMs' hold time. In release 1.0 that
+point was the root net itself, so the root also drove about 80 um of wire along the north edge to seven SRAM
+branches. This slowed the root and the wire to the second level (52 ps at FF) and made the core tree 23 ps
+late (373.2 ps on the extraction). The SRAM branches now hang on a buffer of their own beside the root buffer
+(``sram_clock_trunk``). The root's load fell from 33 to 23 fF, and the mean insertion delay at SS came to
+351.9 ps.
+
+Upsizing the test mux's output NAND (NAND2xp5 to NAND2x2) alone gained nothing, because its larger input slowed
+the functional NAND ahead of it by as much. Moving the root buffer halfway towards the second level gained
+10 ps with the larger NAND and lost 74 ps without it, so neither is in the flow. ``runs/core_insertion.rst``
+records the trials.
+
+Link duty cycle
+~~~~~~~~~~~~~~~
+
+At 425 MHz each phase is 1,176.5 ps, and no phase at the link root may be shorter than 1.17 ns. The 6.5 ps
+between them is split between the chip and the block. The block measures 1.50 ps of distortion from the link
+pins to the root at SS on the final layouts of releases 1.0 and 1.1 (0.72 ps at TT, 0.23 ps at FF), and it
+takes 2 ps. The chip keeps 4.4 ps, so it must deliver phases of at least 1,172.1 ps at the pins. At 212.5 MHz
+the phase is 2,352.9 ps, far from the floor, and the specification's 5 ps stands. ``make duty-cycle`` and
+``make check-clocks`` hold each clock to its share.
+
+Scan trees
+~~~~~~~~~~
+
+In shift and capture ``scan_clk`` drives all three trees, which keep the insertion delays of the functional
+modes, so the mgmt tree would arrive about 230 ps before the core and link trees. Paths that cross between
+domains in the functional modes then become paths of one clock and would need about 1,900 hold buffers. The
+clock tree stage therefore puts delay cells ahead of the scan clock input of the core and mgmt test muxes
+until each tree's mean arrival in shift at SS comes up to the link tree's without passing it. A tree that ends
+later than the link tree loses hold margin on the paths from the link tree into it, and the sign-off extraction
+puts the core tree later against the link tree than the flow's does. No functional clock passes the delay
+cells. Hold repair may use the kit's hold cells (HB1xp67 to HB4xp67), which the bar on weak cells
+would otherwise take out, and it leaves ends that already meet its 5 ps margin alone.
+
+Scan capture
+~~~~~~~~~~~~
+
+In capture ``test_mode`` is 1 and ``scan_en`` is 0, and ``scan_clk`` drives every root at 100 MHz. Each scan
+flip-flop takes its functional input, each clock gate follows its enable, and the SRAMs, the reset
+synchronizers and the registers of the three trees talk to each other as registers of one clock. The
+functional crossings' bounds do not apply there, and ``constraints/capture.sdc`` keeps only three kinds of
+exception. The reset pins and ``lnk_rate_sel`` stay asynchronous inputs with their one-period bound, as in
+every mode. The rate mux's four flip-flops stay on ``lnk64_clk`` and ``lnk32_clk``, so their crossings to each
+other and to the link domain keep the same bound. The scan outputs are ordinary ports on ``scan_clk``. No
+exception lies inside ``scan_clk``. Every timed port is held to 40% of the scan period (4,000 ps) against
+``scan_clk``, as in shift.
+
+Every layout stage times capture at SS and FF beside the other three modes, and hold repair sees all four at
+once. The timer gives capture the same endpoints and the same slack as shift, clock gate enables included,
+because the scan flip-flop's D checks carry no condition on ``scan_en``. Capture therefore added no hold
+buffer (``runs/hold_buffers.rst``).
 
 Scan
 ----

@@ -20,7 +20,7 @@ core_clk   941.18 ps   test mux          FIFO read sides, packer, store, descrip
 link       2,352.9 ps  rate mux, then    decoder, partner credits, credit request output, FIFO write sides
            or 4,705.9  test mux
 mgmt_clk   8 ns        test mux          register port handshake
-scan_clk   10 ns       every test mux    shift
+scan_clk   10 ns       every test mux    shift and capture
 ========== =========== ================= =====================================================================
 
 The rate mux selects ``lnk64_clk`` or ``lnk32_clk`` without glitches. Each input clock has its own enable

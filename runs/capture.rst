@@ -49,19 +49,19 @@ changed no figure of the layout.
 ``make capture-account`` times shift and capture at SS and FF on the final extraction and counts the endpoints
 of each by class. Every class has the same endpoints and the same worst slack in both modes, and capture has no
 endpoint that shift lacks. The flow's timer times the clock gates' enables in shift too, because their checks do
-not depend on ``scan_en`` either. Hold on the release 1.1 layout (``build/fcp5``, worst slack in ps, no endpoint
+not depend on ``scan_en`` either. Hold on the release 1.1 layout (``build/fcp``, worst slack in ps, no endpoint
 of any class under 0 ps):
 
 ============================== ========= ============ ============ ============ ============
 Class                          Endpoints Shift SS     Capture SS   Shift FF     Capture FF
 ============================== ========= ============ ============ ============ ============
-D of scan flip-flops           8,858     7.7          7.7          6.2          6.2
-SI of scan flip-flops          8,871     12.3         12.3         5.1          5.1
-SRAM inputs                    1,139     152.7        152.7        54.7         54.7
-clock gate enables             32        211.8        211.8        95.8         95.8
-D of other flip-flops          23        40.9         40.9         12.7         12.7
-gating checks at the rate mux  2         115.2        115.2        49.5         49.5
-outputs                        203       111.1        111.1        38.1         38.1
+D of scan flip-flops           8,858     4.7          4.7          3.9          3.9
+SI of scan flip-flops          8,871     12.9         12.9         4.2          4.2
+SRAM inputs                    1,139     145.2        145.2        51.4         51.4
+clock gate enables             32        208.3        208.3        94.2         94.2
+D of other flip-flops          23        41.0         41.0         12.7         12.7
+gating checks at the rate mux  2         115.2        115.2        49.4         49.4
+outputs                        203       108.4        108.4        35.1         35.1
 ============================== ========= ============ ============ ============ ============
 
 Not checked

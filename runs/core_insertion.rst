@@ -59,24 +59,26 @@ and the link tree alike (394.5 against 373.2 ps on ``build/fcp4``).
 Result
 ------
 
-The full flow with the change gave, on the extraction (``build/fcp5``, the layout of release 1.1):
+The full flow with the change gave, on the extraction (``build/fcp``, the layout of release 1.1):
 
 =================================== ==================== ====================
 Figure                              release 1.0          with the SRAM trunk
 =================================== ==================== ====================
-core tree, mean at SS               373.2 ps             353.2 ps
-core tree, mean at FF               204.4 ps             189.3 ps
-root net load at FF                 33.1 fF              23.4 fF
-root to second level at FF          52.1 ps              38.5 ps
-core skew at SS                     20.7 ps              23.1 ps
-link tree, mean at SS               414.9 ps             414.8 ps
-SRAM clock pins at SS               268.8 to 290.5 ps    258.8 to 289.3 ps
+core tree, mean at SS               373.2 ps             351.9 ps
+core tree, mean at FF               204.4 ps             188.7 ps
+core tree, sign-off mean at SS      378.2 ps             355.1 ps
+root net load at FF                 33.1 fF              22.8 fF
+root to second level at FF          52.1 ps              38.0 ps
+core skew at SS                     20.7 ps              22.1 ps
+link tree, mean at SS               414.9 ps             414.4 ps
+SRAM clock pins at SS               268.8 to 290.5 ps    260.8 to 291.8 ps
 =================================== ==================== ====================
 
-The SRAM pins arrive at about the same time as before, so they now come 64 to 94 ps before the core registers
-rather than 83 to 104 ps.
+The SRAM pins arrive at about the same time as before, so they now come 60 to 91 ps before the core registers
+rather than 83 to 104 ps. The sign-off mean is the sign-off command's own arrival over the registers on its own
+extraction (``signoff --only`` run ``so_b1`` on this layout).
 
-The earlier core tree moved the core tree in shift 31 ps before the link tree, because the delay cells ahead
-of the core test mux's scan input stopped before passing the link tree's mean. That layout (``build/fcp``)
-took 1,210 hold buffers against 1,000, all of them for paths between the trees in shift and capture. The
-flow now stops at the nearest cell, and the layout has 1,014 (``hold_buffers.rst``).
+The earlier core tree also moves the core tree earlier in shift and capture, where the delay cells ahead of the
+core test mux's scan input stop before the link tree's mean. It now ends 31 ps before the link tree on
+estimates (21 ps on the extraction), and the layout takes 1,210 hold buffers against 1,000
+(``hold_buffers.rst``).

@@ -199,15 +199,28 @@ Capture added no hold buffer. Two layouts built from the same placement, one tim
 (``capture.rst``).
 
 The SRAM clock trunk (``core_insertion.rst``) moved the core tree about 20 ps earlier in every mode. The delay
-cells ahead of the core test mux's scan input stopped before passing the link tree's mean, which now left the
-core tree 31 ps before the link tree in shift and capture (520.5 against 551.5 ps at SS on estimates). That
-layout took 210 more hold buffers, on paths between the trees in the two test modes. The stage now stops at the
-delay cell that brings each tree nearest to the link tree's mean (core 551.9, mgmt 559.5, link 551.5 ps).
+cells ahead of the core test mux's scan input stop before passing the link tree's mean, and the third cell
+would have passed it by 0.4 ps, so the core tree now ends 31 ps before the link tree in shift and capture
+(520.5 against 551.5 ps at SS on estimates, 487.2 against 508.3 ps on the extraction). The layout took 210 more
+hold buffers than release 1.0, on paths between the trees in the two test modes.
+
+A trial stopped the delay cells at the one nearest the link tree's mean instead (``build/fcp5``, core 551.9
+and link 551.5 ps on estimates). It took 1,014 hold buffers and met hold in the flow (+7.7 ps in shift at SS),
+but on the extraction the core tree came 13 ps after the link tree, and further after it on the sign-off
+command's own extraction. Sign-off hold missed by 6.1 ps in shift and capture at SS:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.006085 ns (at least 0), u_cfg_cross.ack_toggle$_SDFFE_PP0P_/QN to
+   u_cfg_cross.u_ack_sync.u_stage0/D; 1 of 18923 endpoints miss, by 0.006085 ns in all
+
+The path runs from a link tree register into a core tree synchronizer, and the flow, timing on its own
+extraction, saw no miss there. The trial was not adopted, and the stop before the link tree's mean stays.
 
 Hold buffers by stage, and the flow's figures on the extraction (slack in ps):
 
 ================================== ===================== ===================== =====================
-Figure                             release 1.0           SRAM trunk, old stop  release 1.1
+Figure                             release 1.0           release 1.1           nearest cell, trial
                                    (``build/fcp4``)      (``build/fcp``)       (``build/fcp5``)
 ================================== ===================== ===================== =====================
 hold buffers, clock tree stage     776                   920                   859
@@ -222,11 +235,9 @@ hold, shift and capture at FF      +5.1                  +3.9                  +
 core tree in shift at SS           508.5                 487.2                 521.8
 link tree in shift at SS           504.5                 508.3                 508.6
 mgmt tree in shift at SS           514.8                 514.6                 549.5
+sign-off hold, worst               +3.5                  +3.4 (``so_b1``)      -6.1 (shift, SS)
 ================================== ===================== ===================== =====================
 
-The 1.0 layout had no capture mode; its shift figures stand for both test modes. The setup figure of the middle
-layout comes from one core path whose launch and capture hang on different leaves, not from the trunk.
-Sign-off figures and power of the release 1.1 layout are in ``signoff_release11.rst``.
-
-On the extraction the mgmt tree in shift came out 41 ps after the link tree, where the estimates had put it
-8 ps after, as in the earlier trial A above. The ECO stage repaired the 32 ends that this left under the margin.
+The 1.0 layout had no capture mode; its shift figures stand for both test modes. The flow's setup figure of the
+release 1.1 layout comes from one core path whose launch and capture hang on different leaves, and sign-off
+read +42.8 ps there (``so_b1``). Its full sign-off figures and power are in ``signoff_release11.rst``.

@@ -19,3 +19,9 @@ final_release,2026-12-20,6_2_eco,48.4,0,5.1,0,0,7237.3,"build/fcp4; trees balanc
 rate_switch_final,2026-12-20,6_2_eco,,,,,,,"make rate-switch on build/fcp4/6_2_eco.v: shortest link root phase 1.176 ns, longest switch 13.99 ns, bench pass; duty-cycle distortion at most 3.81 ps (rate_switch.rst)"
 release_make_signoff,2026-12-20,6_2_eco,48.4,0,5.1,0,0,7237.3,"d7a7549 (v1.0), clean clone: make signoff rebuilt a DEF identical to build/fcp4; SIGNOFF PASS, 29 checks; project checks pass (release.rst)"
 release_bars,2026-12-20,6_2_eco,48.4,0,5.1,0,0,7237.3,"d7a7549 (v1.0): signoff run --release on build/fcp4: SIGNOFF PASS, 29 checks (release.rst)"
+cts_core_trials,2026-12-20,4_1_cts,,,,,,,"clock tree stage from the placement of build/fcp4, nine variants of test mux drive, root place and SRAM clock taps; core mean at SS on estimates 365.2 to 498.9 ps against 394.5; SRAM trunk beside the root adopted (372.0) (core_insertion.rst)"
+capture_first,2026-12-20,6_2_eco,,,,,,,"signoff --only timing groups and crossings with capture on the build/fcp4 layout (so_cap0): slack 96/96, electrical 25/25; crossings failed on 17 capture crossings without an entry (capture.rst)"
+sram_trunk,2026-12-20,6_2_eco,21.7,0,3.9,0,0,,"build/fcp: SRAM clock trunk, four modes; core 351.9 ps, link 414.4 ps; 1,210 hold buffers; sign-off --only (so_b1): slack 96/96 (+42.8/+3.4 ps), clocks, constrained, exceptions, sdc pass; crossings 15/16 (core_insertion.rst, hold_buffers.rst)"
+modes_three,2026-12-20,6_2_eco,21.7,0,3.9,0,0,,"same placement and flow as sram_trunk with capture left out of the flow: DEF byte-identical, so capture adds no hold buffer (capture.rst)"
+capture_crossings,2026-12-20,6_2_eco,,,,,,,"signoff --only crossings on build/fcp with the rate select under gated_by (so_b1x): 16/16 (capture.rst)"
+shift_nearest,2026-12-20,6_2_eco,48.6,0,5.1,0,0,,"build/fcp5: scan delay cells stop at the nearest to the link tree; 1,014 hold buffers, core 353.2 ps, link 414.8 ps at SS; full sign-off stopped after slack missed hold by 6.1 ps in shift and capture at SS (link to core synchronizer); not adopted (hold_buffers.rst)"
