@@ -36,26 +36,40 @@ includes the rate mux and the test mux. The crossbar registers must see ``core_c
 planned at 350 ps at SS. The same rule holds for ``mgmt_clk``, which is balanced to no other clock and has a far
 wider budget.
 
-The table gives the mean insertion delay and the skew over the flip-flops of each domain, measured on the routed
-layout at SS, with the FF figures beside them (the final layout of release 1.0, ``make finish eco``). In shift every
-domain is clocked by ``scan_clk``, and delay cells ahead of the scan clock inputs of the core and mgmt test
-muxes bring those trees to the link tree's arrival, so that paths between the trees need few hold buffers. The SRAM row is the arrival at the seven SRAM clock pins, which are deliberately
-clocked ahead of the core registers to save hold buffers on their inputs.
+You can plan your tree on 350 ps and 420 ps. The block holds its mean insertion delay at SS to within 14.1 ps of
+the core plan and 35.3 ps of the link plan, half of each clock's setup uncertainty, and leaves you the other half
+for your own tree and for jitter (*Physical design*, Insertion tolerance). Balance your final tree to the mean
+that the sign-off run measures, given below the table. The block's port budgets were signed off against that
+arrival, on the sign-off command's own extraction. The flow's extraction, from which the timing views are also
+written, puts the core tree about 3 ps earlier (351.9 ps against 355.1 ps on this layout) and the link tree
+within 1 ps of the sign-off figure.
 
-======= ============================ =========== ============== ============== ============== ==============
-Mode    Domain                       Plan at SS  Mean, SS (ps)  Skew, SS (ps)  Mean, FF (ps)  Skew, FF (ps)
-======= ============================ =========== ============== ============== ============== ==============
-func64  core                         350 ps      373.2          20.7           204.4          16.4
-func64  link (``lnk64_clk``)         420 ps      414.9          16.5           222.4          9.1
-func64  mgmt                         none        188.6          1.5            96.7           1.1
-func64  SRAM clock pins (estimate)   none        268.8 to 290.5                142.9 to 158.8
-func32  core                         350 ps      373.2          20.7           204.4          16.4
-func32  link (``lnk32_clk``)         420 ps      413.8          16.5           221.5          9.1
-func32  mgmt                         none        188.6          1.5            96.7           1.1
-shift   core                         none        508.5          20.7           272.0          16.4
-shift   link                         none        504.5          16.5           273.8          9.1
-shift   mgmt                         none        514.8          1.5            263.0          1.1
-======= ============================ =========== ============== ============== ============== ==============
+The table gives the mean insertion delay and the skew over the flip-flops of each domain, measured by the flow on
+the routed layout at SS, with the FF figures beside them (the final layout of release 1.1, ``make finish eco``).
+In shift and capture every domain is clocked by ``scan_clk``, and delay cells ahead of the scan clock inputs of
+the core and mgmt test muxes bring those trees close to the link tree's arrival, so that paths between the trees
+need few hold buffers. The SRAM row is the arrival at the seven SRAM clock pins, which are deliberately clocked
+ahead of the core registers to save hold buffers on their inputs.
+
+======== ============================ =========== ============== ============== ============== ==============
+Mode     Domain                       Plan at SS  Mean, SS (ps)  Skew, SS (ps)  Mean, FF (ps)  Skew, FF (ps)
+======== ============================ =========== ============== ============== ============== ==============
+func64   core                         350 ps      351.9          22.1           188.7          16.4
+func64   link (``lnk64_clk``)         420 ps      414.4          14.3           222.3          8.8
+func64   mgmt                         none        188.3          1.1            96.6           1.1
+func64   SRAM clock pins (estimate)   none        260.8 to 291.8                138.1 to 151.9
+func32   core                         350 ps      351.9          22.1           188.7          16.4
+func32   link (``lnk32_clk``)         420 ps      413.3          14.3           221.4          8.8
+func32   mgmt                         none        188.3          1.1            96.6           1.1
+shift    core                         none        487.2          22.1           256.2          16.4
+shift    link                         none        508.3          14.3           277.1          8.8
+shift    mgmt                         none        514.6          1.1            262.8          1.1
+capture  core, link, mgmt             none        as in shift
+======== ============================ =========== ============== ============== ============== ==============
+
+The sign-off run's own mean arrivals at SS are 355.1 ps for ``core_clk``, 415.4 ps for ``lnk64_clk`` in func64,
+415.6 ps for ``lnk32_clk`` in func32 and 187.9 ps for ``mgmt_clk``. In shift and capture the mean of
+``scan_clk`` over every register is 503.6 ps.
 
 Link clocks and rate switch
 ---------------------------
@@ -65,9 +79,11 @@ Link clocks and rate switch
 must run at all times, including reset and rate switches. The mux turns the new clock on only after it has seen the
 old clock's enable fall, and a stopped clock would therefore stall the switch.
 
-The block holds duty-cycle distortion from the link clock pins to its link root to 5 ps at every corner, and no
-phase at the root may be shorter than 1.17 ns. You must therefore deliver phases of at least 1,176.5 ps at the pins
-at 425 MHz. This is half the period, which leaves your distribution of ``lnk64_clk`` no distortion to spend.
+No phase at the link root may be shorter than 1.17 ns. At 425 MHz a perfect clock gives phases of 1,176.5 ps, and
+the 6.5 ps between them is shared. The block holds the duty-cycle distortion from its link clock pins to the link
+root to 2 ps at every corner (1.50 ps measured at SS), and you may spend 4.4 ps. Deliver ``lnk64_clk`` with
+phases of at least 1,172.1 ps at the pins, a duty cycle between 49.81% and 50.19%. At 212.5 MHz the phases are
+2,352.9 ps, and the block holds its distortion to 5 ps.
 
 The PCS switches the rate as follows:
 
@@ -162,7 +178,8 @@ Ports                           Clock      Outside, in and out                  
                                            at 212.5 MHz                         the PCS is adjacent
 ``xbar_*``                      core_clk   470 ps                               the crossbar is across the die
 ``reg_*``                       mgmt_clk   3,600 ps
-every timed port in shift       scan_clk   4,000 ps                             40% of the scan period
+every timed port in shift and   scan_clk   4,000 ps                             40% of the scan period
+capture
 =============================== ========== ==================================== ==================================
 
 The timing assumes that a BUFx4_ASAP7_75t_R drives every input and that each output drives 4 fF, or 8 fF on the
@@ -202,9 +219,18 @@ bank, 1.5 mW for each 256x32 macro and 1 mW for the 64x28 macro to the cells' po
 Scan
 ----
 
-With ``test_mode`` at 1, ``scan_clk`` drives every clock root, whatever the functional clocks do, and ``scan_en``
-at 1 shifts the chains and opens every clock gate. Hold the three reset pins high while you shift. Chain i runs
-from ``scan_in[i]`` to ``scan_out[i]`` and holds flip-flops of one domain only.
+With ``test_mode`` at 1, ``scan_clk`` drives every clock root, whatever the functional clocks do. ``scan_en`` at 1
+shifts the chains and opens every clock gate, and ``scan_en`` at 0 gives a capture cycle, in which every scan
+flip-flop takes its functional input and every clock gate follows its enable. Hold the three reset pins high and
+``lnk_rate_sel`` steady while you shift and capture, and keep both link clocks running, since the rate mux's four
+flip-flops stay on them. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and holds flip-flops of one domain
+only.
+
+Both test modes are closed at 100 MHz. Drive every input and strobe every output against ``scan_clk`` within 40%
+of its period (4,000 ps) of the block's mean arrival of ``scan_clk``, with no minimum delay outside. This covers
+the link, crossbar and register ports, ``scan_in`` and ``scan_out``. The reset pins and ``lnk_rate_sel`` stay
+asynchronous in both modes. Each mode holds ``test_mode`` and ``scan_en`` constant, so neither is timed. Change
+``scan_en`` at least one ``scan_clk`` period ahead of the edge that should shift or capture.
 
 ======= ======== ========= ================
 Chain   Domain   Length    ``scan_out``
@@ -228,8 +254,7 @@ compares the length and polarity that it measures with that list.
 
 Thirty-two flip-flops stay off the chains, because a shift through them would stop the link clock or reset a
 domain. They are the rate mux's four (``u_rate_mux.u_req64``, ``u_req32``, ``u_en64`` and ``u_en32``) and the four
-of each of the seven reset synchronizers. Only shift is a closed mode, so the timing of capture (``test_mode`` at
-1, ``scan_en`` at 0) has not been checked.
+of each of the seven reset synchronizers.
 
 Estimates
 ---------
@@ -256,7 +281,8 @@ File                            Content
 ``fcp_top.odb``, ``.def``       routed database of the layout tool named in ``tools/README.rst``, and its DEF for
                                 other tools
 ``fcp_top_<corner>.spef``       parasitics for ``ss``, ``tt`` and ``ff``, all three the one final extraction
-``fcp_top_<mode>_<corner>.lib`` timing view of ``func64``, ``func32`` and ``shift`` at SS, TT and FF
+``fcp_top_<mode>_<corner>.lib`` timing view of ``func64``, ``func32``, ``shift`` and ``capture`` at SS, TT and
+                                FF
 ``fcp_top_<mode>.sdc``          the mode's constraints, standing alone, with every port delay written as a number
 =============================== ==================================================================================
 
@@ -266,7 +292,10 @@ that carries a port's name without being that port's net is renamed to ``net_<na
 name every net alike.
 
 Each timing view comes from a session of its own and is written without the ports' driving cells, which you
-supply at the chip level. Its setup and hold arcs contain the block's 5% on-chip variation. Its
+supply at the chip level. The model generator does not follow the arcs between the two outputs of a full adder,
+so the same session times every setup and hold table of the model again at its first point and writes the
+worse of the model and the timer over the whole table where the timer's is worse. On the release 1.1 layout
+this raised the setup of ``xbar_ready`` (falling) in every mode, by 3.9 ps at SS and 0.3 ps at TT. Its setup and hold arcs contain the block's 5% on-chip variation. Its
 clock-to-output arcs leave it out, because your derate of the block's arcs applies it, and clock uncertainty
 is yours to set. The timing model drops exceptions that end on a pin, so the ports that only a
 ``set_max_delay`` bounds (the resets, ``lnk_rate_sel``, ``lnk_rate_busy`` and, in the functional modes,

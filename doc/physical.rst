@@ -167,9 +167,9 @@ Scan capture
 In capture ``test_mode`` is 1 and ``scan_en`` is 0, and ``scan_clk`` drives every root at 100 MHz. Each scan
 flip-flop takes its functional input, each clock gate follows its enable, and the SRAMs, the reset
 synchronizers and the registers of the three trees talk to each other as registers of one clock. The
-functional crossings' bounds do not apply there, and ``constraints/capture.sdc`` keeps only three kinds of
-exception. The reset pins and ``lnk_rate_sel`` stay asynchronous inputs with their one-period bound, as in
-every mode. The rate mux's four flip-flops stay on ``lnk64_clk`` and ``lnk32_clk``, so their crossings to each
+functional crossings' bounds do not apply there, and ``constraints/capture.sdc`` keeps exceptions of two
+kinds only. The reset pins, ``lnk_rate_sel`` and ``lnk_rate_busy`` stay asynchronous with their one-period
+bound, as in every mode. The rate mux's four flip-flops stay on ``lnk64_clk`` and ``lnk32_clk``, so their crossings to each
 other and to the link domain keep the same bound. The scan outputs are ordinary ports on ``scan_clk``. No
 exception lies inside ``scan_clk``. Every timed port is held to 40% of the scan period (4,000 ps) against
 ``scan_clk``, as in shift.

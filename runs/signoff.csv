@@ -8,16 +8,16 @@ fcp,bench_rate_switch_ns,13.99
 fcp,bench_register_access_cycles,7
 fcp,bench_rx_words_per_link_cycle,1
 fcp,bench_xbar_words_per_core_cycle,1
-fcp,cell_area_um2,7239.55
+fcp,cell_area_um2,7241.55
 fcp,core_area_um2,34110.2
 fcp,die_area_um2,34977.1
-fcp,excepted_endpoints,3922
-fcp,exceptions,27
-fcp,hold_slack_ns,0.003517
+fcp,excepted_endpoints,3972
+fcp,exceptions,30
+fcp,hold_slack_ns,0.003389
 fcp,max_delays_ns,0.94118
 fcp,period_ns,0.94118
-fcp,power_mw,61.2154
-fcp,setup_slack_ns,0.056989
+fcp,power_mw,61.2004
+fcp,setup_slack_ns,0.042773
 fcp,synth_cells,41277
-fcp,timed_endpoints,57428
-fcp,wire_length_um,403571
+fcp,timed_endpoints,76578
+fcp,wire_length_um,396026
