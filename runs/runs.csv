@@ -26,3 +26,6 @@ modes_three,2026-12-20,6_2_eco,21.7,0,3.9,0,0,,"same placement and flow as sram_
 capture_crossings,2026-12-20,6_2_eco,,,,,,,"signoff --only crossings on build/fcp with the rate select under gated_by (so_b1x): 16/16 (capture.rst)"
 shift_nearest,2026-12-20,6_2_eco,48.6,0,5.1,0,0,,"build/fcp5: scan delay cells stop at the nearest to the link tree; 1,014 hold buffers, core 353.2 ps, link 414.8 ps at SS; full sign-off stopped after slack missed hold by 6.1 ps in shift and capture at SS (link to core synchronizer); not adopted (hold_buffers.rst)"
 signoff_release11,2026-12-20,6_2_eco,42.8,0,3.4,0,0,7241.6,"make signoff --record at 7db3912 on build/fcp: SIGNOFF PASS against the four-mode limits, 28 checks; project checks and check-views pass (signoff_release11.rst)"
+release11_make_signoff,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"677a652, clean clone: make signoff rebuilt a DEF identical to build/fcp; SIGNOFF PASS, 29 checks, four modes; project checks pass; about 96 minutes (release.rst)"
+release11_bars,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"677a652: signoff run --release on the clean clone's layout: SIGNOFF PASS, 29 checks (release.rst)"
+release11_ci,2026-12-21,3_3_place_global,,,,,,,"677a652: .ci/run in a clean clone with an empty HOME, exit 0, 17 minutes (release.rst)"
