@@ -12,7 +12,8 @@ clone with an empty build folder. The release is named by that commit.
 ``SIGNOFF PASS`` against the four-mode limits, 29 checks passed, none open) and then the project's checks on the
 final layout, which all passed: about 96 minutes in all, with the run below sharing the machine from its
 twentieth minute. Its final DEF is byte for byte the DEF of ``build/fcp`` that ``signoff_release11.rst``
-records, and its record check found every main figure within 2% of ``runs/signoff.csv`` (24 of 24).
+records, and its record check found every main figure within 2% of ``runs/signoff.csv`` (24 of 24). Every
+figure of its report equals that of the recorded run but the RTL simulation's run time.
 
 .. code-block:: text
 
