@@ -135,9 +135,10 @@ flow-ci: place-global
 include scripts/checks.mk
 include formal/model.mk
 -include flow/backend.mk
+include flow/eco1.mk
 
 # Unit testbenches of the RTL units
-.PHONY: unit bench mutants coverage ci signoff rate-switch
+.PHONY: unit bench mutants coverage ci signoff signoff-1.1 checks-eco1 rate-switch
 unit:
 	bash tests/unit/link/run.sh
 	bash tests/unit/datapath/run.sh
@@ -148,16 +149,21 @@ bench:
 	python3 model/fcp_model.py --self-test
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench --out build/signoff_bench
 
+ECO_CI_CHECKS := lock,design,bench,mutants
+
 mutants:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only mutants --out build/signoff_mutants
 
 coverage:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only coverage --out build/signoff_coverage
 
-# What CI runs on every landing
+# What CI runs on every landing: the frozen design's checks, the ECO's patches applied to a copy and its
+# configuration's checks, then the flow through global placement
 ci:
 	python3 model/fcp_model.py --self-test
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/fcp_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco1
 	$(MAKE) --no-print-directory flow-ci
 
 # Rate switch under traffic on the final routed netlist, with the duty-cycle distortion that timing of the
@@ -166,11 +172,27 @@ rate-switch: eco duty-cycle
 	$(MAKE) --no-print-directory check-rate-switch RATE_NETLIST=$(BUILD)/$(FINAL).v
 	@cat $(BUILD)/checks/rate_switch.txt $(BUILD)/checks/duty_cycle.txt
 
-# The whole sign-off: the layout chain from synthesis through the ECO stage, the GDS and the views, then the
-# sign-off command, then the project's checks on the final layout. The checks run even when sign-off fails,
-# and the target fails when either does. SIGNOFF_ARGS takes --record or --release.
+# The whole sign-off of the ECO: the frozen layout chain from synthesis through its ECO stage, the functional
+# ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then
+# the project's checks on the ECO layout. The checks run even when sign-off fails, and the target fails when
+# either does. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
-signoff: gds views picture duty-cycle
+ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD) CHECKS_STAGE=$(ECO_FINAL) CHECKS_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+  RATE_NETLIST=$(ECO_BUILD)/$(ECO_FINAL).v SYNTH_NETLIST=$(ECO_BUILD)/1_synth.v \
+  CLOCKS_SIGNOFF=build/signoff/fcp_eco1/report.json CHECKS_DESIGN=$(ECO_SOURCE)/design.json
+signoff: eco1
+	$(ECO_MAKE) gds views-build picture duty-cycle
+	@status=0; \
+	signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \
+	$(ECO_MAKE) checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# The project's checks on the ECO layout alone
+checks-eco1:
+	$(ECO_MAKE) checks $(ECO_CHECKS)
+
+# The same for release 1.1 alone, on its own layout and configuration
+signoff-1.1: gds views-build picture duty-cycle
 	@status=0; \
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) $(SIGNOFF_ARGS) --out build/signoff/fcp || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=$(FINAL) RATE_NETLIST=$(BUILD)/$(FINAL).v || status=1; \

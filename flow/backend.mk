@@ -6,12 +6,13 @@ BACKEND := FCP_THREADS=$(BACKEND_THREADS) OMP_NUM_THREADS=$(BACKEND_THREADS) $(L
 BACKEND_COMMON := $(FLOW_COMMON)
 ROUTED := 6_1_final
 FINAL := 6_2_eco
+FINAL_TARGET := eco
 VIEWS := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CORNERS := ss tt ff
 
-.PHONY: cts route finish gds picture views eco duty-cycle capture-account
+.PHONY: cts route finish gds picture views-build eco duty-cycle capture-account
 
 # Clock trees, SRAM clocks, insertion delay and repair in every mode
 cts: place
@@ -43,7 +44,7 @@ eco: finish
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(FCP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-gds: eco
+gds: $(FINAL_TARGET)
 	$(call stage,gds,$(BUILD)/$(FINAL).def $(CELL_GDS) $(STREAM_LEFS),$(BUILD)/$(FINAL).gds,\
 	  rm -rf $(BUILD)/stream && mkdir -p $(BUILD)/stream && \
 	  sed "s|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|" \
@@ -54,13 +55,13 @@ gds: eco
 	  ! grep -q -e "ERROR" -e "Macro not found" $(BUILD)/gds.log)
 
 # Layout picture for the README
-picture: eco
+picture: $(FINAL_TARGET)
 	$(call stage,picture,$(BUILD)/$(FINAL).def flow/picture.tcl,doc/layout.png,\
 	  FCP_PICTURE_DEF=$(BUILD)/$(FINAL).def FCP_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl)
 
 # Duty-cycle distortion from the link clock pins to the link root at SS, TT and FF
-duty-cycle: eco
+duty-cycle: $(FINAL_TARGET)
 	@mkdir -p $(BUILD)/checks
 	$(call stage,duty_cycle,$(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef $(BACKEND_COMMON) flow/duty_cycle.tcl,\
 	  $(BUILD)/checks/duty_cycle.txt,\
@@ -70,7 +71,7 @@ duty-cycle: eco
 
 # Endpoints that capture times against those of shift, by class, with their worst setup and hold slack at
 # SS and FF on the final extraction (the account in runs/hold_buffers.rst)
-capture-account: eco
+capture-account: $(FINAL_TARGET)
 	@mkdir -p $(BUILD)/checks
 	$(call stage,capture_account,$(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef $(BACKEND_COMMON) flow/capture_account.tcl,\
 	  $(BUILD)/checks/capture_account.txt,\
@@ -86,7 +87,7 @@ VIEW_LAYOUT = FCP_FINAL=$(FINAL) $(BACKEND)
 VIEW_FILES = $(foreach type,gds lef v odb def,$(VIEWS)/fcp_top.$(type)) \
   $(foreach corner,$(CORNERS),$(VIEWS)/fcp_top_$(corner).spef) \
   $(foreach mode,$(MODES),$(VIEWS)/fcp_top_$(mode).sdc $(foreach corner,$(CORNERS),$(VIEWS)/fcp_top_$(mode)_$(corner).lib))
-views: gds
+views-build: gds
 	$(call stage,views,$(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef $(BUILD)/$(FINAL).gds $(BACKEND_COMMON) \
 	  flow/views.tcl flow/views_sdc.tcl,$(VIEW_FILES),\
 	  rm -rf $(VIEWS) $(BUILD)/views_work && \

@@ -16,6 +16,7 @@ SYNTH_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 CLOCKS_REPORT ?= $(CHECKS_BUILD)/$(or $(FINAL),6_2_eco).txt
 CLOCKS_DUTY ?= $(CHECKS_BUILD)/checks/duty_cycle.txt
 CLOCKS_SIGNOFF ?= build/signoff/fcp/report.json
+CHECKS_DESIGN ?= design.json
 
 .PHONY: checks check-scan check-xprop check-slvt check-chains check-rate-switch check-clocks check-clocks-fails \
         checks-selftest
@@ -43,7 +44,7 @@ check-chains:
 
 # Rate switch of the testbench on a netlist, phases at the link root
 check-rate-switch:
-	python3 scripts/check_rate_switch.py --netlist $(RATE_NETLIST) \
+	python3 scripts/check_rate_switch.py --netlist $(RATE_NETLIST) --design $(CHECKS_DESIGN) \
 	  --figures $(CHECKS_FIGURES)/rate_switch.txt --work $(CHECKS_WORK)/rate_switch
 
 # Skew, insertion delay and link duty cycle of the final layout, with the sign-off run's mean clock arrivals

@@ -1,0 +1,49 @@
+# Functional ECO on the release 1.1 layout: frame FIFO read gap
+
+# The patches apply to a copy of the frozen sources, and the ECO's results stay apart from the frozen build
+ECO_BUILD := build/fcp_eco1
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_FINAL := 6_3_eco1
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL = $(ECO_SOURCE)/rtl/fcp_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/fcp_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL=$(ECO_FINAL) FINAL_TARGET=eco1-layout \
+  START_BUILD=$(BUILD)
+START_BUILD ?= $(BUILD)
+
+# The ECO's layout step runs on eight threads, apart from the frozen stages' four
+ECO_THREADS := 8
+ECO_LAYOUT := FCP_THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) $(LAYOUT)
+
+.PHONY: eco-source eco1 eco1-patch eco1-layout views signoff-1.1 views-1.1
+
+# Apply the patches to a copy of the frozen sources
+eco-source:
+	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE)
+
+# Synthesize the patched RTL, patch the frozen final database and lay the patch out
+eco1: eco eco-source
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+	$(ECO_MAKE) eco1-patch eco1-layout
+
+eco1-patch:
+	$(call stage,eco1_patch,$(START_BUILD)/$(FINAL_OF_START).v $(START_BUILD)/scan_chains.txt $(BUILD)/1_synth.v \
+	  scripts/eco_netlist.py,$(BUILD)/patch.tcl $(BUILD)/patch.txt $(BUILD)/scan_chains.txt,\
+	  python3 scripts/eco_netlist.py --start $(START_BUILD)/$(FINAL_OF_START).v --synth $(BUILD)/1_synth.v \
+	    --tcl $(BUILD)/patch.tcl --report $(BUILD)/patch.txt --chains $(START_BUILD)/scan_chains.txt \
+	    --chains-out $(BUILD)/scan_chains.txt)
+	@head -10 $(BUILD)/patch.txt
+
+eco1-layout:
+	$(call stage,eco1_layout,$(START_BUILD)/$(FINAL_OF_START).odb $(START_BUILD)/$(FINAL_OF_START).spef \
+	  $(BUILD)/patch.tcl $(BACKEND_COMMON) flow/eco1.tcl flow/eco1_report.tcl,\
+	  $(BUILD)/$(ECO_FINAL).odb $(BUILD)/$(ECO_FINAL).def $(BUILD)/$(ECO_FINAL).spef,\
+	  FCP_ECO_START=$(START_BUILD) FCP_ECO_PATCH=$(BUILD)/patch.tcl $(ECO_LAYOUT) flow/eco1.tcl)
+	@cat $(BUILD)/$(ECO_FINAL)_changes.txt
+
+FINAL_OF_START := 6_2_eco
+
+# Hand-off views of the ECO layout, and of the frozen one
+views: eco1
+	$(ECO_MAKE) views-build
+
+views-1.1: views-build
