@@ -174,7 +174,7 @@ rate-switch: eco duty-cycle
 
 # The whole sign-off of the ECO: the frozen layout chain from synthesis through its ECO stage, the functional
 # ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then
-# the project's checks on the ECO layout. The checks run even when sign-off fails, and the target fails when
+# the project's checks on the ECO layout and the ECO's runs on both RTLs. The checks run even when sign-off fails, and the target fails when
 # either does. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD) CHECKS_STAGE=$(ECO_FINAL) CHECKS_CHAINS=$(ECO_BUILD)/scan_chains.txt \
@@ -185,11 +185,13 @@ signoff: eco1
 	@status=0; \
 	signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \
 	$(ECO_MAKE) checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-runs || status=1; \
 	exit $$status
 
-# The project's checks on the ECO layout alone
+# The project's checks on the ECO layout alone, and the ECO's runs on both RTLs
 checks-eco1:
 	$(ECO_MAKE) checks $(ECO_CHECKS)
+	$(MAKE) --no-print-directory eco-runs
 
 # The same for release 1.1 alone, on its own layout and configuration
 signoff-1.1: gds views-build picture duty-cycle

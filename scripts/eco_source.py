@@ -2,6 +2,7 @@
 """Patched sources of an ECO"""
 
 import argparse
+import filecmp
 import json
 import os
 import shutil
@@ -21,7 +22,9 @@ def main():
     parser.add_argument("--copy", nargs="+", default=["rtl", "tb", "tests/cases"])
     args = parser.parse_args()
 
-    # Copy the frozen sources
+    # Copy the frozen sources into a fresh folder beside the output
+    final = args.out
+    args.out = final.rstrip("/") + ".new"
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
@@ -46,8 +49,7 @@ def main():
         design = json.load(text)
 
     def moved(path):
-        copy = os.path.join(args.out, path)
-        return copy if os.path.exists(copy) else path
+        return os.path.join(final, path) if os.path.exists(os.path.join(args.out, path)) else path
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
@@ -56,8 +58,28 @@ def main():
         json.dump(design, text, indent=1)
         text.write("\n")
     say(f"wrote {os.path.join(args.out, 'design.json')}")
+
+    # Keep the output as it is when its content is the same, so that a run reading it is not disturbed
+    if os.path.isdir(final) and same_tree(args.out, final):
+        shutil.rmtree(args.out)
+        say(f"{final} is unchanged")
+    else:
+        if os.path.exists(final):
+            shutil.rmtree(final)
+        os.rename(args.out, final)
+        say(f"wrote {final}")
     say("PASS")
     return 0
+
+
+def same_tree(left, right):
+    comparison = filecmp.dircmp(left, right)
+    if comparison.left_only or comparison.right_only or comparison.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(left, right, comparison.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(os.path.join(left, name), os.path.join(right, name)) for name in comparison.common_dirs)
 
 
 if __name__ == "__main__":
