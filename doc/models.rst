@@ -35,22 +35,25 @@ single case with ``sh formal/run_model.sh MODEL NAME EXPECT CONSTANT=value ...``
 or a part of the failure message that the run must end with. The settings change a size or a proposed change
 without editing the model.
 
-These are the results of the last ``make -f formal/model.mk model``, 4 minutes 41 seconds in all on one
-thread of a shared machine. Earlier runs of the same target took 4 minutes 15 seconds, with the protocol run
-between 165 s and 180 s.
+These are the results of the last ``make -f formal/model.mk model``, with the pipeline model of release 1.2
+(see Credit check lag), 8 minutes 37 seconds in all on one thread of a shared machine. Each run stays under five
+minutes.
 
-====================== =================== ========== =========== ======= ======
-Run                    Settings            States     Rules fired Time    Result
-====================== =================== ========== =========== ======= ======
-``protocol``           as in the file      2,826,070  15,566,659  180 s   pass
-``pipeline``           as in the file      270,400    1,640,512   18 s    pass
-``pipeline_window4``   ``WINDOW=4``        896,704    5,452,752   61 s    pass
-====================== =================== ========== =========== ======= ======
+=========================== ======================================= ========== =========== ======= ======
+Run                         Settings                                States     Rules fired Time    Result
+=========================== ======================================= ========== =========== ======= ======
+``protocol``                as in the file                          2,826,070  15,566,659  170 s   pass
+``pipeline``                as in the file                          2,489,388  12,899,482  182 s   pass
+``pipeline_window4``        ``WINDOW=4 UNCREDITED_FRAMES=false``    1,898,816  11,153,568  143 s   pass
+=========================== ======================================= ========== =========== ======= ======
+
+Before the check-to-take lag was modelled, ``pipeline`` took 270,400 states in 18 s and ``pipeline_window4``
+896,704 states in 61 s.
 
 The protocol model at allotments 1 and 1 (``sh formal/run_model.sh formal/credit_protocol.m protocol_small
 pass ALLOT_0=1``) also passes, with 2,048,050 states in 117 s. It is left out of ``make model`` to keep the
-target under five minutes. ``make -f formal/model.mk model-as-written`` took 3 minutes 24 seconds, and all 16
-of its runs failed as expected.
+target's protocol run under five minutes. ``make -f formal/model.mk model-as-written`` took 4 minutes 38
+seconds, and all 18 of its runs failed as expected.
 
 Protocol model
 --------------
@@ -149,6 +152,85 @@ credit request FIFO overflow, BB_SCs recovery assertions   no request lost, reco
 every lane stores frames again once faults stop            per lane                                        holds
 ========================================================== =============================================== ======
 
+Credit check lag
+----------------
+
+The packer judges a frame at its first beat from the registered ``credit_avail`` and reports the decision on
+``alloc_valid`` and ``alloc_store`` one cycle later, when the credit manager takes the credit. ``held`` rises
+with ``alloc_store`` in that cycle. A BB_SCs marker reaches ``granted`` only in the cycle after the core reads it,
+because the recovery is registered, while a Link Reset marker loads ``granted`` in its own cycle. The pipeline
+model follows these steps. A first beat is judged in the cycle that reads it, and its credit is taken in the
+next cycle, which reads the frame's second beat (every frame has at least two). Two constants select the
+frame FIFO read side and the take:
+
+============= ======================================================= =====================================
+Constant      ``true`` (release 1.2, in the file)                     ``false`` (release 1.1)
+============= ======================================================= =====================================
+``READ_GAP``  the FIFO shows empty in the cycle after each read       an entry is read in every cycle in
+              (``rd_gap``), so the core reads at most one entry in    which the FIFO is not empty
+              two cycles
+``TAKE_SEEN`` the take uses the credit that the packer saw            the take uses the current
+              (``avail_seen``)                                        ``credit_avail``
+============= ======================================================= =====================================
+
+With ``READ_GAP`` at ``false`` two entries can be read in adjacent cycles. This stands for a write-pointer
+synchronizer that resolves a cycle late.
+
+A partner that keeps to its credit never reaches the window, so the model adds a fault
+(``UNCREDITED_FRAMES``). The partner may send a frame without credit while it holds no credit, none is on its
+way and no loss is unrecovered on the lane. It does so only right behind a BB_SCs marker of the same lane or a
+Link Reset marker, and one such frame at a time. Three checks state the drop rule of the interface page:
+
+=================================================== ========================================================
+Check                                               Meaning
+=================================================== ========================================================
+no frame is stored without taking a credit          ``alloc_store`` comes only with a credit taken
+a credit is taken only for a frame that found one   a frame dropped as uncredited takes no credit granted
+                                                    since its check
+a credit is taken only while the lane has one       ``granted`` is above 0 in the cycle of the take
+=================================================== ========================================================
+
+Two cover properties make the run fail unless a frame without credit is reached right behind each kind of
+marker. Such a frame can still be stored on a credit granted after it was sent, which is correct. The
+partner's count and the block's then differ, so the partner and software wait for the next Link Reset, and the
+credit agreement checks are off until its marker is read.
+
+You can run the cases with::
+
+    make -f formal/model.mk model
+    make -f formal/model.mk model-as-written
+
+========================= ====================================== ========= =========== ===== ===========
+Run                       Settings                               States    Rules fired Time  Result
+========================= ====================================== ========= =========== ===== ===========
+``pipeline``              as in the file                         2,489,388 12,899,482  182 s pass
+``pipeline_window4``      ``WINDOW=4 UNCREDITED_FRAMES=false``   1,898,816 11,153,568  143 s pass
+``pipeline_no_read_gap``  ``READ_GAP=false``                     19,106    57,718      1 s   fails, CX11
+``pipeline_no_take_seen`` ``TAKE_SEEN=false``                    206       473         0 s   fails, CX12
+========================= ====================================== ========= =========== ===== ===========
+
+The figures are from one thread of a shared machine. ``make -f formal/model.mk model`` now takes 8 minutes 37
+seconds in all, with the protocol run at 170 s, and every run stays under its five minutes.
+``make -f formal/model.mk model-as-written`` took 4 minutes 38 seconds, and all 18 of its runs failed as
+expected. In the ``pipeline`` run a frame without credit is right behind a BB_SCs marker that recovers a credit
+in 54,144 states, and right behind a Link Reset marker in 162,496 states. ``pipeline_window4`` has no frames
+without credit, because with them the run did not finish within five minutes.
+
+Release 1.1 (``READ_GAP=false TAKE_SEEN=false``) fails first with CX12, whose trace is shorter (72 states).
+With that check taken out of the model, it stores the frame of CX11 without taking a credit (16,480 states).
+The read gap alone still fails with CX12, and ``avail_seen`` alone with CX11, so release 1.2 needs both. A frame
+without credit right behind a Link Reset marker finds ``credit_avail`` at 0 in both releases, because the
+marker clears it in its own cycle.
+
+The lag model leaves out:
+
+- the credit manager's stalls around markers (no grant on a recovering lane for two cycles, the pool closed
+  for three cycles after a Link Reset marker and one after a recovery), so the model can grant earlier than
+  the design,
+- the second beat in release 1.2, which lets a marker follow a first beat two cycles later instead of four,
+- the cell supply of the packer and the free list (P8 in the design review),
+- frames without credit at BB_SC_N = 2, several of them in flight, or behind a frame.
+
 What the models found
 ---------------------
 
@@ -237,9 +319,10 @@ The models make these choices, and the specification should state them.
 - ``lnk_reset_req`` is ``LR_REQ`` with the free list loaded, no frame held and no frame in the frame FIFO. The
   port may start a Link Reset in the cycles after a pulse before ``lnk_reset_req`` falls.
 - Every frame is taken as full size, so "fewer than 17 free cells" becomes "15 frames held".
-- ``alloc_valid`` comes in the cycle that takes the first beat from the frame FIFO, and a marker is acted on in
-  the cycle that takes it, so the updates keep the FIFO's order. The packer's ``credit_avail[i]`` and the
-  manager's decrement read the same registered ``granted[i]``.
+- The packer judges a first beat from the registered ``credit_avail``, and ``alloc_valid`` comes a cycle later,
+  with the frame's second beat, when the credit manager takes the credit that the packer saw. A marker is acted
+  on in the cycle that reads it, but a BB_SCs recovery reaches ``granted`` a cycle later. The updates therefore
+  keep the FIFO's order only while entries are read at most once in two cycles (see Credit check lag).
 - The arbiter decides from the registered ``granted``, ``held``, total and the write side's FIFO count. An
   allocation, release or recovery in the same cycle is seen in the next cycle.
 - In one cycle ``granted[i]`` becomes ``granted[i] - taken - recovered + grant``, and the total register

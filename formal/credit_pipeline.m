@@ -13,6 +13,9 @@ const
   FIFO_DEPTH : 3;
   COUNT_MAX : 7;
 
+  -- faults of the partner
+  UNCREDITED_FRAMES : true;
+
   -- choices that the specification leaves open, true is the one taken
   MARKER_OVERRIDES_GRANT : true;
 
@@ -23,6 +26,8 @@ const
   FULL_STALL : true;
   TIMEOUT_RESET : true;
   DONE_SPACING : true;
+  READ_GAP : true;
+  TAKE_SEEN : true;
 
 type
   lane_t : 0..LANES-1;
@@ -36,10 +41,25 @@ type
     lane : lane_t;
     lost : window_t;
     epoch : boolean;
+    credited : boolean;
   end;
   frame_fifo_t : record
     count : 0..FIFO_DEPTH;
     entry : array [0..FIFO_DEPTH-1] of entry_t;
+  end;
+
+  alloc_t : record
+    valid : boolean;
+    lane : lane_t;
+    seen : boolean;
+    store : boolean;
+    credited : boolean;
+  end;
+
+  recovery_t : record
+    valid : boolean;
+    lane : lane_t;
+    count : window_t;
   end;
 
   request_t : record
@@ -59,6 +79,11 @@ var
   total : count_t;
   last : lane_t;
   epoch : boolean;
+  recovery : recovery_t;
+
+  -- packer and frame FIFO read side
+  alloc : alloc_t;
+  rd_gap : boolean;
 
   -- register file
   allot : array [lane_t] of count_t;
@@ -76,6 +101,7 @@ var
   lost : array [lane_t] of window_t;
   waiting : array [lane_t] of 0..LANES;
   faults : boolean;
+  overdrawn : boolean;
 
 -- Configuration
 
@@ -99,7 +125,7 @@ end;
 
 -- Frame FIFO
 
-procedure frame_push(kind : entry_kind_t; i : lane_t; lost_count : window_t);
+procedure frame_push(kind : entry_kind_t; i : lane_t; lost_count : window_t; credited : boolean);
 var e : entry_t;
 begin
   assert frames.count < FIFO_DEPTH "frame FIFO overflow";
@@ -112,6 +138,9 @@ begin
   endif;
   if kind = E_BB_SCS then
     e.lost := lost_count;
+  endif;
+  if kind = E_FRAME then
+    e.credited := credited;
   endif;
   frames.entry[frames.count] := e;
   frames.count := frames.count + 1;
@@ -134,7 +163,7 @@ begin
   n := 0;
   for k := 0 to FIFO_DEPTH - 1 do
     if k < frames.count then
-      if frames.entry[k].kind = E_FRAME then
+      if frames.entry[k].kind = E_FRAME & frames.entry[k].credited then
         if frames.entry[k].lane = i then
           n := n + 1;
         endif;
@@ -165,6 +194,31 @@ begin
   for k := 0 to FIFO_DEPTH - 1 do
     if k < frames.count then
       if frames.entry[k].kind = kind then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- the last entry is a Link Reset marker or a BB_SCs marker of lane i
+function marker_behind(i : lane_t) : boolean;
+begin
+  if frames.count = 0 then
+    return false;
+  endif;
+  return frames.entry[frames.count - 1].kind = E_LR_DONE
+       | (frames.entry[frames.count - 1].kind = E_BB_SCS & frames.entry[frames.count - 1].lane = i);
+end;
+
+function uncredited_ahead() : boolean;
+begin
+  if alloc.valid & !alloc.credited then
+    return true;
+  endif;
+  for k := 0 to FIFO_DEPTH - 1 do
+    if k < frames.count then
+      if frames.entry[k].kind = E_FRAME & !frames.entry[k].credited then
         return true;
       endif;
     endif;
@@ -241,19 +295,45 @@ end;
 
 function lnk_reset_req() : boolean;
 begin
-  return lr_req & held_total() = 0 & !fifo_has(E_FRAME);
+  return lr_req & held_total() = 0 & !fifo_has(E_FRAME) & !alloc.valid;
 end;
 
 -- the partner has waited for credit on lane i and nothing is on its way
 function lane_starved(i : lane_t) : boolean;
 begin
   return allot[i] > 0 & credit[i] = 0 & held_total() = 0 & !eligible(i)
-       & fifo_frames(i) = 0 & live_requests(i) = 0;
+       & fifo_frames(i) = 0 & live_requests(i) = 0 & !alloc.valid;
 end;
 
 function steady() : boolean;
 begin
-  return !fifo_has(E_LR_DONE) & epoch = link_epoch;
+  return !fifo_has(E_LR_DONE) & epoch = link_epoch & !overdrawn;
+end;
+
+-- the credit manager takes the credit that the packer saw, or the one left now
+function take_credit() : boolean;
+begin
+  if TAKE_SEEN then
+    return alloc.seen;
+  endif;
+  return granted[alloc.lane] > 0;
+end;
+
+-- credited first beat judged and not yet taken
+function pending_frames(i : lane_t) : 0..1;
+begin
+  if alloc.valid & alloc.credited & alloc.lane = i then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function pending_lost(i : lane_t) : window_t;
+begin
+  if recovery.valid & recovery.lane = i then
+    return recovery.count;
+  endif;
+  return 0;
 end;
 
 -- Core clock: one rule firing is one core_clk cycle.
@@ -269,9 +349,9 @@ ruleset release : pick_t; pop : boolean do
   var head : entry_t;
   var have_head : boolean;
   var taken : boolean;
-  var stored : boolean;
+  var store : boolean;
+  var room : boolean;
   var recovered : window_t;
-  var recovery_lane : pick_t;
   var next_granted : array [lane_t] of count_t;
   var next_held : array [lane_t] of count_t;
   var next_total : count_t;
@@ -296,48 +376,81 @@ ruleset release : pick_t; pop : boolean do
     end;
 
     -- take the frame FIFO head, a first beat or a marker
-    have_head := frames.count > 0;
-    if have_head then
+    -- Every frame has a second beat, which the cycle after its first beat reads. The fixed read side
+    -- shows the FIFO empty in that cycle instead, and the second beat is left out.
+    have_head := false;
+    undefine head;
+    if frames.count > 0 & (READ_GAP -> !rd_gap) & (!READ_GAP -> !alloc.valid) then
       head := frames.entry[0];
       frame_pop();
-    else
-      undefine head;
+      have_head := true;
     endif;
+    rd_gap := READ_GAP & have_head;
 
-    -- update the per-lane counts from the registered values
     next_total := total;
-    taken := false;
-    stored := false;
-    recovered := 0;
-    recovery_lane := LANES;
     for i : lane_t do
       next_granted[i] := granted[i];
       next_held[i] := held[i];
     end;
 
+    -- take the credit of the first beat judged in the last cycle
+    if alloc.valid then
+      lane := alloc.lane;
+      taken := take_credit();
+      if taken then
+        next_granted[lane] := next_granted[lane] - 1;
+        next_total := next_total - 1;
+        -- A frame sent without credit has taken a credit granted after it. The two counts then differ
+        -- until the next Link Reset, so the partner and software wait for it.
+        if !alloc.credited then
+          overdrawn := true;
+        endif;
+      endif;
+      if alloc.store then
+        next_held[lane] := next_held[lane] + 1;
+        next_total := next_total + 1;
+      endif;
+    endif;
+
+    -- apply the recovery of the BB_SCs marker taken in the last cycle
+    if recovery.valid then
+      lane := recovery.lane;
+      recovered := recovery.count;
+      assert overdrawn | recovered <= next_granted[lane] "BB_SCs recovers more credits than are granted";
+      if recovered > next_granted[lane] then
+        recovered := next_granted[lane];
+      endif;
+      next_granted[lane] := next_granted[lane] - recovered;
+      next_total := next_total - recovered;
+    endif;
+
+    -- act on the head: judge a first beat from the registered counts, or take a marker
+    undefine alloc;
+    alloc.valid := false;
+    undefine recovery;
+    recovery.valid := false;
     if have_head then
       switch head.kind
       case E_FRAME:
         lane := head.lane;
-        taken := granted[lane] > 0;
         scs_count[lane] := (scs_count[lane] + 1) % WINDOW;
-        if taken then
-          next_granted[lane] := next_granted[lane] - 1;
-          if enable[lane] then
-            assert held_total() < POOL & held[lane] < DESC_DEPTH "credited frame finds no buffer";
-            stored := true;
-            next_held[lane] := next_held[lane] + 1;
-          endif;
-        endif;
-        if taken & !stored then
-          next_total := next_total - 1;
-        endif;
+        room := held_total() < POOL & held[lane] < DESC_DEPTH;
+        assert !enable[lane] | granted[lane] = 0 | room "credited frame finds no buffer";
+        store := enable[lane] & granted[lane] > 0 & room;
+        alloc.valid := true;
+        alloc.lane := lane;
+        alloc.seen := granted[lane] > 0;
+        alloc.store := store;
+        alloc.credited := head.credited;
       case E_BB_SCS:
         lane := head.lane;
         recovered := (WINDOW - scs_count[lane]) % WINDOW;
         assert recovered = head.lost "BB_SCs recovers a wrong number of credits";
-        assert recovered <= granted[lane] "BB_SCs recovers more credits than are granted";
-        recovery_lane := lane;
+        if recovered > 0 then
+          recovery.valid := true;
+          recovery.lane := lane;
+          recovery.count := recovered;
+        endif;
         scs_count[lane] := 0;
       case E_LR_DONE:
         for i : lane_t do
@@ -363,12 +476,6 @@ ruleset release : pick_t; pop : boolean do
         next_granted[grant] := next_granted[grant] + 1;
         next_total := next_total + 1;
       endif;
-    endif;
-
-    -- apply the recovery
-    if recovery_lane != LANES then
-      next_granted[recovery_lane] := next_granted[recovery_lane] - recovered;
-      next_total := next_total - recovered;
     endif;
 
     -- reload the total at a Link Reset marker
@@ -411,6 +518,7 @@ ruleset release : pick_t; pop : boolean do
         epoch := !epoch;
       endif;
       lr_req := false;
+      overdrawn := false;
     endif;
 
     for i : lane_t do
@@ -427,7 +535,7 @@ procedure partner_count_frame(i : lane_t);
 begin
   if sent[i] = WINDOW - 1 then
     sent[i] := 0;
-    frame_push(E_BB_SCS, i, lost[i]);
+    frame_push(E_BB_SCS, i, lost[i], false);
     lost[i] := 0;
   else
     sent[i] := sent[i] + 1;
@@ -445,16 +553,27 @@ end;
 ruleset i : lane_t do
 
   rule "partner sends a frame"
-    credit[i] > 0 & frames.count + 1 + scs_room(i) <= FIFO_DEPTH
+    !overdrawn & credit[i] > 0 & frames.count + 1 + scs_room(i) <= FIFO_DEPTH
   ==>
   begin
     credit[i] := credit[i] - 1;
-    frame_push(E_FRAME, i, 0);
+    frame_push(E_FRAME, i, 0, true);
+    partner_count_frame(i);
+  end;
+
+  -- Send it only right behind a marker, one at a time. The block must drop it without taking a credit,
+  -- unless a credit granted after it was sent reaches the packer first.
+  rule "partner sends a frame without credit"
+    UNCREDITED_FRAMES & faults & !overdrawn & credit[i] = 0 & live_requests(i) = 0 & lost[i] = 0
+    & !uncredited_ahead() & marker_behind(i) & frames.count + 1 + scs_room(i) <= FIFO_DEPTH
+  ==>
+  begin
+    frame_push(E_FRAME, i, 0, false);
     partner_count_frame(i);
   end;
 
   rule "partner sends a frame that the link loses"
-    faults & credit[i] > 0 & lost[i] < WINDOW - 1
+    faults & !overdrawn & credit[i] > 0 & lost[i] < WINDOW - 1
     & frames.count + scs_room(i) <= FIFO_DEPTH
   ==>
   begin
@@ -468,7 +587,7 @@ end;
 -- lnk_reset_done, after a Link Reset that either side started, the partner
 -- also after its credit time-out
 rule "link reset completes"
-  (faults | lnk_reset_req() | (TIMEOUT_RESET & exists i : lane_t do lane_starved(i) end))
+  (faults | overdrawn | lnk_reset_req() | (TIMEOUT_RESET & exists i : lane_t do lane_starved(i) end))
   & frames.count < FIFO_DEPTH
   & (!DONE_SPACING | (!fifo_has(E_LR_DONE) & !request_stale()))
 ==>
@@ -479,13 +598,13 @@ begin
     sent[i] := 0;
     lost[i] := 0;
   end;
-  frame_push(E_LR_DONE, 0, 0);
+  frame_push(E_LR_DONE, 0, 0, false);
 end;
 
 -- Software
 
 rule "software lowers or restores the lane 0 allotment"
-  true
+  !overdrawn
 ==>
 begin
   if allot[0] = ALLOT_0 then
@@ -497,14 +616,14 @@ end;
 
 ruleset i : lane_t do
   rule "software disables the lane"
-    faults & enable[i]
+    faults & !overdrawn & enable[i]
   ==>
   begin
     enable[i] := false;
   end;
 
   rule "software enables the lane"
-    !enable[i]
+    !overdrawn & !enable[i]
   ==>
   begin
     enable[i] := true;
@@ -512,7 +631,7 @@ ruleset i : lane_t do
 end;
 
 rule "software requests a Link Reset"
-  faults & !lr_req
+  faults & !overdrawn & !lr_req
 ==>
 begin
   lr_req := true;
@@ -543,6 +662,12 @@ begin
   total := 0;
   last := LANES - 1;
   epoch := false;
+  undefine recovery;
+  recovery.valid := false;
+  undefine alloc;
+  alloc.valid := false;
+  rd_gap := false;
+  overdrawn := false;
   lr_req := true;
   undefine frames;
   frames.count := 0;
@@ -561,18 +686,40 @@ invariant "granted and held stay within the pool"
   count_sum() <= POOL;
 
 invariant "partner credit stays within the pool"
-  credit_total() + held_total() <= POOL;
+  overdrawn | credit_total() + held_total() <= POOL;
 
 invariant "partner credit stays within each descriptor queue"
-  forall i : lane_t do credit[i] + held[i] <= DESC_DEPTH end;
+  overdrawn | forall i : lane_t do credit[i] + held[i] <= DESC_DEPTH end;
+
+invariant "no frame is stored without taking a credit"
+  alloc.valid & alloc.store -> take_credit();
+
+invariant "a credit is taken only for a frame that found one"
+  alloc.valid & take_credit() -> alloc.seen;
+
+invariant "a credit is taken only while the lane has one"
+  alloc.valid & take_credit() -> granted[alloc.lane] > 0;
 
 invariant "round robin serves an eligible lane within LANES cycles"
   forall i : lane_t do waiting[i] < LANES end;
 
 invariant "every grant, frame and recovery is counted once"
   steady() -> forall i : lane_t do
-    granted[i] = credit[i] + fifo_frames(i) + live_requests(i) + lost[i] + fifo_lost(i)
+    granted[i] = credit[i] + fifo_frames(i) + pending_frames(i) + live_requests(i) + lost[i]
+               + fifo_lost(i) + pending_lost(i)
   end;
+
+-- Check that the cases of the drop rule are reached, when the partner may send without credit
+cover "an uncredited frame right behind a BB_SCs marker that recovers a credit"
+  !UNCREDITED_FRAMES
+  | (frames.count >= 2 & frames.entry[0].kind = E_BB_SCS & frames.entry[0].lost > 0
+     & frames.entry[1].kind = E_FRAME & !frames.entry[1].credited
+     & frames.entry[1].lane = frames.entry[0].lane);
+
+cover "an uncredited frame right behind a Link Reset marker"
+  !UNCREDITED_FRAMES
+  | (frames.count >= 2 & frames.entry[0].kind = E_LR_DONE
+     & frames.entry[1].kind = E_FRAME & !frames.entry[1].credited);
 
 ruleset i : lane_t do
   liveness "every lane stores frames again once faults stop"

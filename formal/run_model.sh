@@ -58,7 +58,7 @@ fi
 
 # Read the outcome from the log
 states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' "$out/$name.log" | tail -n 1)
-failure=$(grep -E '^[[:space:]]+(invariant ".*" failed|Assertion failed|deadlock$|liveness property ".*" violated)' "$out/$name.log" | head -n 1 | sed 's/^[[:space:]]*//' || true)
+failure=$(grep -E '^[[:space:]]+(invariant ".*" failed|Assertion failed|deadlock$|liveness property ".*" violated|cover ".*" not hit)' "$out/$name.log" | head -n 1 | sed 's/^[[:space:]]*//' || true)
 if [ -z "$failure" ]; then
   failure=$(sed -n '/error trace for the error:/{n;n;p;}' "$out/$name.log" | head -n 1 | sed 's/^[[:space:]]*//')
 fi
