@@ -207,6 +207,98 @@ Findings of this project
        a cycle late can deliver two entries in adjacent cycles, and the frame is then stored instead. The credit
        count stays consistent.
      - low
-     - Not fixed. Found while analysing the mutant survivors; clocks inside the specification never give
-       adjacent entries, so no bench run reaches the case.
-     - none (listed in ``tb/README.rst``)
+     - Fixed in release 1.2 by the frame FIFO read gap (specification, Frame FIFO read gap): the read side shows
+       the FIFO empty in the cycle after each read, so entries reach the core at most once in two core cycles.
+       Release 1.1 stores the frame in rounds 13 and 14 of ``adjacent_bb_scs``.
+     - ``adjacent_bb_scs`` (fails on release 1.1, passes on 1.2); pipeline model with the check-to-take lag
+   * - P8
+     - Found by the runs for P7: when late resolutions bring first beats two core cycles apart several times in a
+       row, a credited frame finds neither the packer's spare cell nor the free-list output and is dropped in
+       ``DROP_NO_BUFFER`` with the pool nearly empty (release 1.1, rounds 2 and 3 of ``adjacent_first_beats``).
+     - moderate
+     - Fixed in release 1.2 by the same read gap, which keeps first beats at least four core cycles apart.
+     - ``adjacent_first_beats`` (fails on release 1.1, passes on 1.2)
+
+ECO review
+----------
+
+The ECO of release 1.2 (``eco/rtl.patch``) was reviewed before it was laid out, against the requirements, the
+specification and the patch, by working the cases below through the patched RTL cycle by cycle: adjacent first
+beats, a BB_SCs or Link Reset marker next to a first beat, a disabled lane, the no-buffer row, and a core or link
+reset in mid-traffic. Each passed for the read gap. A second review of the whole patch, once it held the credit
+take, worked the grant race, a recovery, Link Reset or release next to a check, and the resets through it, and
+proved the credit take's properties on the packer and the patched credit manager with the FIFO's read side reduced
+to its gap register (26 of 28 properties unbounded, the two on the pool total to a bound of 11 steps at 4 lanes
+and 24 at 2). It found no fault in the RTL. The faults that both reviews showed are in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The netlist patch added the gap register as a plain flip-flop on no scan chain. In capture its value is
+       unknown to pattern generation, so no fault that needs a frame FIFO entry to reach the packer or the
+       credit manager could be tested.
+     - moderate
+     - Every register that the ECO adds is a scan flop, stitched into its neighbour's chain right after it
+       (``scripts/eco_netlist.py``), and the ECO writes its own chain list.
+     - ``make checks-eco1`` (scan shift through every chain of the ECO netlist, chain lengths and domains)
+   * - E2
+     - The packer checks a first beat against ``credit_avail`` in cycle c, and the credit manager took the credit
+       on ``credit_avail`` in c+1. A grant to the lane in cycle c let a frame that found no credit (dropped as
+       uncredited, or on a disabled lane) take the new credit, so the partner held one credit more than
+       ``granted``. Older than the ECO and independent of entry spacing, reachable only by a partner that sends
+       without credit.
+     - low
+     - The credit manager takes the credit that the packer saw (``avail_seen``, ``credit_avail`` one cycle
+       late). With the read gap no marker or other first beat is read between the check and the take.
+     - ``grant_race`` (fails on release 1.1 and with the read gap alone, passes on 1.2)
+   * - E3
+     - The specification said that ``rd_gap`` is set by every pop and that the cell supply refills within two
+       cycles. ``rd_gap`` holds the previous cycle's pop, and the free-list output refills in the third cycle.
+     - low
+     - The text was corrected.
+     - Review of the text
+   * - E4
+     - The ECO's bench patch did not exist yet, so no run reached the case that the ECO fixes.
+     - moderate
+     - ``eco/tb.patch`` adds the runs of the ECO's extra bench.
+     - ``adjacent_bb_scs``, ``adjacent_link_reset``, ``adjacent_first_beats``, ``grant_race``
+   * - E5
+     - At the second review no run covered the credit take: the runs of the bench patch passed with the read gap
+       alone, so a credit manager that takes on ``credit_avail`` again would pass them all.
+     - moderate
+     - ``grant_race`` was added to the bench patch and to the ECO's extra bench.
+     - ``grant_race``, ``make eco-runs``
+   * - E6
+     - The control unit bench models the release 1.1 credit take and drives first beats and markers in adjacent
+       cycles, so ``credit_mgr_8`` and ``credit_mgr_15`` fail on the patched credit manager.
+     - moderate
+     - The ECO's bench patch changes the unit bench's model to take on the credit of the check, spaces its events
+       as the read gap does, and adds a grant-race phase.
+     - ``make unit-eco1``
+   * - E7
+     - With the credit take, a stored frame always takes its credit, so ``step_up1``, ``pool_up1`` and, with the
+       gap, ``mark_alloc`` can never be 1. The two mutant survivors there become equivalent.
+     - low
+     - None in the RTL, to keep the patch small. The testbench page lists the two survivors as equivalent with
+       this reason.
+     - Mutants check of the ECO configuration
+   * - E8
+     - The interface page said that release 1.1 broke the drop table only with adjacent entries. The grant race
+       breaks it at any spacing.
+     - low
+     - The text was corrected.
+     - Review of the text
+   * - E9
+     - The interface page said that frames arriving before a Link Reset completion find ``granted`` at 0. After a
+       link reset alone the lanes keep ``granted`` and are disabled, so such a frame counts in ``DROP_DISABLED``
+       and takes a credit, or is stored once software has enabled the lane again. The text is older than the ECO.
+     - low
+     - The text was corrected.
+     - ``reset_link``, ``link_reset``

@@ -8,6 +8,19 @@ the resets and the test controls are on the north edge. This page gives what you
 can rely on. The ports and their behaviour are specified in *Satinwood-FCP interface*, and the floorplan is derived
 in *Physical design*.
 
+Release 1.2 is the layout of release 1.1 with one functional ECO, which the specification describes under
+Frame FIFO read gap: the core takes at most one frame FIFO entry in two core cycles, and the credit manager
+takes a frame's credit on the credit that the packer saw. Nothing changed at the functional ports, in the pins,
+their order or the outline, in the clock pins' loads or in the power grid on M8 and M9, so a chip built around
+release 1.1 takes release 1.2 without change. The scan chains did change (see Scan), and the timing views are
+rebuilt from the ECO's database.
+
+The release 1.1 layout has no spare cells, so the ECO places new ones. It adds 45 cells in the rows' free sites,
+16 scan flip-flops and 29 gates, with every other cell locked in place, and takes out and puts back only the fill
+around them. The new flip-flops hang on the clock tree's existing leaf nets, beside the registers that feed them,
+so the tree's buffers and its insertion delay are unchanged. The sign-off figures of both releases are in the
+README.
+
 Clocks
 ------
 
@@ -232,24 +245,26 @@ the link, crossbar and register ports, ``scan_in`` and ``scan_out``. The reset p
 asynchronous in both modes. Each mode holds ``test_mode`` and ``scan_en`` constant, so neither is timed. Change
 ``scan_en`` at least one ``scan_clk`` period ahead of the edge that should shift or capture.
 
-======= ======== ========= ================
-Chain   Domain   Length    ``scan_out``
-======= ======== ========= ================
-0       core     1,268     true
-1       core     1,268     true
-2       core     1,268     true
-3       core     1,266     true
-4       link     1,246     true
-5       link     1,246     true
-6       link     1,246     true
-7       mgmt     63        inverted
-======= ======== ========= ================
+======= ======== ================== ================== ================
+Chain   Domain   Length, 1.1        Length, 1.2        ``scan_out``, 1.2
+======= ======== ================== ================== ================
+0       core     1,268              1,269              inverted
+1       core     1,268              1,273              inverted
+2       core     1,268              1,278              true
+3       core     1,266              1,266              true
+4       link     1,246              1,246              true
+5       link     1,246              1,246              true
+6       link     1,246              1,246              true
+7       mgmt     63                 63                 inverted
+======= ======== ================== ================== ================
 
 ASAP7's scan flip-flop has only an inverting output (QN), and the chains are stitched from QN to the next scan
 input, so the data inverts at every stage. A chain of odd length therefore shows its input inverted at
-``scan_out``, which here is chain 7 only. The netlist carries the inversion for pattern generation, and the
+``scan_out``. The ECO of release 1.2 stitches each of its 16 flip-flops into the chain of the register that feeds
+it, right after that register, so chains 0, 1 and 2 are longer than in release 1.1 and chains 0 and 1 now invert.
+Generate the test patterns again from the release 1.2 netlist and chain list. The netlist carries the inversion for pattern generation, and the
 stitching step writes the order of every chain and the polarity of its ``scan_out`` to ``scan_chains.txt`` in the
-build folder. The scan shift check of ``make checks`` shifts a marker through every chain of the netlist and
+build folder (``build/fcp_eco1`` for release 1.2, where the ECO writes its own). The scan shift check of ``make checks`` shifts a marker through every chain of the netlist and
 compares the length and polarity that it measures with that list.
 
 Thirty-two flip-flops stay off the chains, because a shift through them would stop the link clock or reset a

@@ -154,6 +154,15 @@ the store; ``held[i]`` then falls by one. A frame dropped with its credit taken 
 both cases the rule above returns a VC_RDY for the lane. The "no buffer" row cannot happen while the partner
 keeps to its credit; it protects the pool from one that does not.
 
+The table holds whatever the spacing of the frames and markers at the link. In particular, a frame sent
+without credit right behind a BB_SCs or a Link Reset completion is judged on the credit that remains once that
+marker has been applied, and is dropped and counted in ``DROP_UNCREDITED`` when none remains. A credit that is
+issued for the lane while such a frame's first word is checked stays with the partner. A credited frame
+is never dropped in ``DROP_NO_BUFFER`` while the pool has room, however closely it follows the frame before it.
+Release 1.1 breaks it when frames and markers reach the core in adjacent core cycles, which a late synchronizer
+resolution can give, and when a credit is issued for the lane in the cycle in which a frame without credit is
+checked (see Frame FIFO read gap in the specification).
+
 Credit requests
 ---------------
 
@@ -218,8 +227,9 @@ space ``lnk_reset_done`` pulses at least 32 link cycles apart. A lane whose outs
 lost (every frame and every VC_RDY in flight) cannot be recovered by BB_SC, which needs further traffic on the
 lane; it is recovered by the next Link Reset, which the partner starts after its credit time-out.
 
-Frames that arrive between a reset and the Link Reset completion find ``granted`` at 0 and are dropped as
-uncredited. Software can write allotments and lane enables at any time after the free list has loaded; an
+Frames that arrive between a reset and the Link Reset completion are dropped on their disabled lanes. After a
+link domain reset the lanes keep their ``granted`` count until the completion, so a frame on a lane that software
+has enabled again can be stored with the credit it was given earlier. Software can write allotments and lane enables at any time after the free list has loaded; an
 allotment raised after the completion is given to the partner by VC_RDYs at once.
 
 Crossbar output

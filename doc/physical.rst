@@ -198,3 +198,32 @@ ASAP7's scan flip-flop has only an inverting output, so a chain inverts at every
 records whether each ``scan_out`` is inverted. The rate mux's four flip-flops (``u_rate_mux.u_req64``,
 ``u_req32``, ``u_en64``, ``u_en32``) and every reset synchronizer's four flip-flops stay off the chains, because a
 shift through them would stop the link clock or reset a domain.
+
+Functional ECO
+--------------
+
+Release 1.2 changes the function of release 1.1 by an ECO on its routed database, so that the floorplan, the
+grid, the clock trees and the placement of every other cell stay as they were signed off. ``make eco1`` applies
+``eco/rtl.patch`` to a copy of the frozen RTL, synthesizes that copy with the frozen synthesis script, and
+compares the new netlist with the database's (``scripts/eco_netlist.py``). No tool computes the patch, so the
+script carries the change over by the RTL's own structure:
+
+- Each register that the new netlist has and the database lacks is added with the fan-in cone that synthesis
+  gave it. The cone's leaves are registers or ports that both netlists have, and registers keep their RTL names
+  in both, so every leaf is found in the database by name.
+- The read gap changes only the read side's view of the write pointer, which feeds nothing but the pointer
+  compare. The script follows the four synchronized pointer bits forward to the one net where they join (the
+  compare's AND), and every load of that net moves to an OR of it with the gap register, held off while the read
+  side is in reset.
+- The credit take moves each lane's loads of ``credit_avail`` inside the credit manager to ``avail_seen``. A load
+  whose logic reaches both the credit manager and the packer would stop the script, and none does.
+- Cells that the moved loads leave without a load are swept, and there are none.
+
+Every new register is the scan twin of the synthesized flip-flop. It takes its clock from the leaf net of the
+register that feeds it and follows that register in its scan chain. ``flow/eco1.tcl`` then places each new cell
+at the middle of the cells it connects to and legalizes it with every other cell locked, after taking out the
+fill. It repairs setup and hold in all four modes at SS and FF only where they miss, because the start's
+endpoints met sign-off, and requires 5 ps of hold on each new register's data and scan inputs. It routes
+again every net that a new or changed cell touches, fills the rows and extracts the result. The sign-off
+configuration ``signoff/fcp_eco1.toml`` holds the result to the release 1.1 layout in its frozen table, and bounds
+the cells added and removed and the nets routed again from the patch's own size.

@@ -66,7 +66,8 @@ SOF lands in word 0, checks the CRC over 128 bits per cycle, and writes 128-bit 
 primitives and Link Reset completions travel through the same FIFO as markers, in order with the frames.
 VC_RDY and BB_SCr go to the partner credit counters in the link domain.
 
-On the core side the FIFO is read whenever it is not empty, so it never holds back the link. The packer pairs
+On the core side the FIFO is read whenever it is not empty, except in the cycle after a read, so it never holds
+back the link. The packer pairs
 beats into 256-bit bank words and writes cell word w of a cell to bank 0, 2, 1 and 3 for w = 0, 1, 2 and 3. It
 takes a cell from the free list every four bank words, links cells in the next-cell memory, writes the lane's
 descriptor at the first beat and completes it at the last.
@@ -162,8 +163,36 @@ Field        Width      Meaning
 ``data``     128        frame words, word 0 in bits 31:0
 ============ ========== =====================================================================
 
-The core pops the FIFO in every cycle in which it is not empty. The packer takes the frame beats and the credit
-manager the markers.
+The core pops the FIFO in every cycle in which it is not empty and which does not follow a pop. The packer
+takes the frame beats and the credit manager the markers.
+
+Frame FIFO read gap
+~~~~~~~~~~~~~~~~~~~
+
+The packer judges a frame's credit at its first beat from the registered ``credit_avail``, and the credit
+manager takes that credit a cycle later. The recovery that a BB_SCs marker starts reaches ``credit_avail`` two
+cycles after the marker is read, one cycle later than a Link Reset completion does. After a new cell the
+free-list output refills in the third cycle, and the spare cell covers one more new cell in between. Because
+every frame has at least two beats, new cells then come at most in pairs two cycles apart, followed by at least
+four cycles without one. All of this holds only if entries reach the core at most once in two core cycles. The link writes at most one entry per link cycle, and
+a link cycle (at least 2.34 ns, even during a rate switch) is longer than two core cycles (1.88 ns), but a write
+pointer synchronizer whose first stage resolves a cycle late delays one entry and lets the next follow in the
+adjacent cycle.
+
+The read side of the frame FIFO therefore shows the FIFO empty in the core cycle after each read. A register
+(``rd_gap``) holds the previous cycle's pop and is cleared by the read side's reset, and while it is set the
+read side's view of the write pointer equals its own read pointer. The core then takes at most one entry in two core cycles
+whatever the synchronizers do, and a late resolution only delays an entry by a cycle. The drain rate, one
+entry in 1.88 ns, stays above the link's 2.34 ns, so the FIFO never fills at the specification's clocks.
+
+The credit manager takes a frame's credit a cycle after the packer's check, and it takes it on the credit that
+the packer saw (``avail_seen``, ``credit_avail`` one cycle late), not on the current ``credit_avail``. A credit
+granted to the lane in the cycle of the check therefore stays with the partner when the check found none. With
+the gap no marker and no other first beat is read between the check and the take, so ``granted`` cannot fall in
+between, and a credit that the check found is still there to take.
+
+Release 1.1 has neither the gap nor ``avail_seen``. Its behaviour is in the design review table (P7, E2).
+
 
 Packer to credit manager, one cycle pulses:
 
