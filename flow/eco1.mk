@@ -4,7 +4,7 @@
 ECO_BUILD := build/fcp_eco1
 ECO_SOURCE := $(ECO_BUILD)/src
 ECO_FINAL := 6_3_eco1
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/unit.patch
 ECO_RTL = $(ECO_SOURCE)/rtl/fcp_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/fcp_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL=$(ECO_FINAL) FINAL_TARGET=eco1-layout \
   START_BUILD=$(BUILD)
@@ -18,7 +18,14 @@ ECO_LAYOUT := FCP_THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) $(LAYOUT
 
 # Apply the patches to a copy of the frozen sources
 eco-source:
-	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE)
+	python3 scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE) --copy rtl tb tests/cases tests/unit
+
+# The unit testbenches of the patched copy, on the patched RTL; they build under the copy's own build folder
+.PHONY: unit-eco1
+unit-eco1: eco-source
+	bash $(ECO_SOURCE)/tests/unit/link/run.sh
+	bash $(ECO_SOURCE)/tests/unit/datapath/run.sh
+	bash $(ECO_SOURCE)/tests/unit/control/run.sh
 
 # Synthesize the patched RTL, patch the frozen final database and lay the patch out
 eco1: eco eco-source
@@ -65,3 +72,13 @@ eco-runs-fails: eco-source
 	else \
 	  echo "eco-runs-fails: the patched RTL as the frozen one was not refused for it (exit $$status)"; exit 1; \
 	fi
+
+# Setup slack at SS of the credit loop's registers and through the ECO's cells, on both layouts
+.PHONY: eco1-loop
+eco1-loop:
+	@mkdir -p $(ECO_BUILD)/checks && rm -f $(ECO_BUILD)/checks/credit_loop.txt
+	for layout in $(BUILD)/$(FINAL_OF_START) $(ECO_BUILD)/$(ECO_FINAL); do \
+	  FCP_LOOP_LAYOUT=$$layout FCP_LOOP_REPORT=$(ECO_BUILD)/checks/credit_loop.txt \
+	    $(ECO_LAYOUT) flow/eco1_loop.tcl > $(ECO_BUILD)/checks/credit_loop_$$(basename $$layout).log 2>&1 || exit 1; \
+	done
+	@cat $(ECO_BUILD)/checks/credit_loop.txt
