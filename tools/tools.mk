@@ -17,3 +17,7 @@ LAYOUT_UNMATCHED = STA-0349|STA-0363|STA-0366|STA-0367|STA-0471|STA-0473|STA-329
 # are placed by the flow, latches and negative-edge flops
 SYNTHESIS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 SYNTHESIS_EFFORT = high
+
+# Synthesis of an ECO: the same script, which also writes how it built each operator and can build them as an
+# earlier run did
+SYNTHESIS_ECO = gatesyn tools/synth_eco.tcl
