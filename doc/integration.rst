@@ -15,8 +15,8 @@ their order or the outline, in the clock pins' loads or in the power grid on M8 
 release 1.1 takes release 1.2 without change. The scan chains did change (see Scan), and the timing views are
 rebuilt from the ECO's database.
 
-The release 1.1 layout has no spare cells, so the ECO places new ones. It adds 45 cells in the rows' free sites,
-16 scan flip-flops and 29 gates, with every other cell locked in place, and takes out and puts back only the fill
+The release 1.1 layout has no spare cells, so the ECO places new ones. It adds 44 cells in the rows' free sites,
+16 scan flip-flops and 28 gates, with every other cell locked in place, and takes out and puts back only the fill
 around them. The new flip-flops hang on the clock tree's existing leaf nets, beside the registers that feed them,
 so the tree's buffers and its insertion delay are unchanged. The sign-off figures of both releases are in the
 README.

@@ -204,17 +204,24 @@ Functional ECO
 
 Release 1.2 changes the function of release 1.1 by an ECO on its routed database, so that the floorplan, the
 grid, the clock trees and the placement of every other cell stay as they were signed off. ``make eco1`` applies
-``eco/rtl.patch`` to a copy of the frozen RTL, synthesizes that copy with the frozen synthesis script, and
-compares the new netlist with the database's (``scripts/eco_netlist.py``). No tool computes the patch, so the
-script carries the change over by the RTL's own structure:
+``eco/rtl.patch`` to a copy of the frozen RTL and synthesizes that copy with the frozen settings, building each
+operator as the frozen release's synthesis built it wherever the patched text leaves it alike. A reference run
+of the frozen RTL with the same script must give the frozen netlist byte for byte, and it records how each
+operator was built. Without that guide a flat synthesis maps unchanged logic differently (the CRC of the
+decoder came out with 543 cells in place of 534), and sign-off's equivalence of the layout with the new netlist
+could not decide the decoder's CRC and slot registers within its time. The script then compares the new netlist
+with the database's (``scripts/eco_netlist.py``). No tool computes the patch, so the script carries the change
+over by the RTL's own structure:
 
 - Each register that the new netlist has and the database lacks is added with the fan-in cone that synthesis
   gave it. The cone's leaves are registers or ports that both netlists have, and registers keep their RTL names
   in both, so every leaf is found in the database by name.
 - The read gap changes only the read side's view of the write pointer, which feeds nothing but the pointer
   compare. The script follows the four synchronized pointer bits forward to the one net where they join (the
-  compare's AND), and every load of that net moves to an OR of it with the gap register, held off while the read
-  side is in reset.
+  compare's AND), and every load of that net moves to an OR of it with the gap register. The gap is ANDed with the
+  read side's not-reset, taken from the net that already gates each pointer bit into the compare. A first
+  version took it from the two reset synchronizers' outputs, and the extra load on those weak flip-flops slowed
+  the core reset's first buffer by 20 ps and the worst path by 2.4 ps.
 - The credit take moves each lane's loads of ``credit_avail`` inside the credit manager to ``avail_seen``. A load
   whose logic reaches both the credit manager and the packer would stop the script, and none does.
 - Cells that the moved loads leave without a load are swept, and there are none.

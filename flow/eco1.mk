@@ -14,7 +14,7 @@ START_BUILD ?= $(BUILD)
 ECO_THREADS := 8
 ECO_LAYOUT := FCP_THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) $(LAYOUT)
 
-.PHONY: eco-source eco1 eco1-patch eco1-layout views signoff-1.1 views-1.1
+.PHONY: eco-source eco1 eco1-reference eco1-synth eco1-patch eco1-layout views signoff-1.1 views-1.1
 
 # Apply the patches to a copy of the frozen sources
 eco-source:
@@ -27,10 +27,31 @@ unit-eco1: eco-source
 	bash $(ECO_SOURCE)/tests/unit/datapath/run.sh
 	bash $(ECO_SOURCE)/tests/unit/control/run.sh
 
-# Synthesize the patched RTL, patch the frozen final database and lay the patch out
+# Synthesize the patched RTL as the frozen release's synthesis built the parts that the patch leaves alike,
+# patch the frozen final database and lay the patch out
 eco1: eco eco-source
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
-	$(ECO_MAKE) eco1-patch eco1-layout
+	$(ECO_MAKE) eco1-reference eco1-synth eco1-patch eco1-layout
+
+# Synthesize the frozen RTL again with the ECO's script, which must give the frozen netlist byte for byte and
+# writes the record of how each operator was built
+ECO_SYNTH_ENV = FCP_DONT_USE="$(SYNTHESIS_DONT_USE)" FCP_EFFORT=$(SYNTHESIS_EFFORT) FCP_SDC=constraints/func64.sdc
+FROZEN_RTL = rtl/fcp_pkg.sv $(filter-out rtl/fcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+eco1-reference:
+	$(call stage,eco1_reference,$(FROZEN_RTL) tools/synth_eco.tcl tools/tools.mk $(CONSTRAINTS) \
+	  $(START_BUILD)/1_synth.v,$(BUILD)/reference/choices.txt,\
+	  rm -rf $(BUILD)/reference && mkdir -p $(BUILD)/reference && \
+	  FCP_SYNTH_DIR=$(BUILD)/reference FCP_RTL="$(FROZEN_RTL)" $(ECO_SYNTH_ENV) $(SYNTHESIS_ECO) && \
+	  cmp $(BUILD)/reference/fcp_top.v $(START_BUILD)/1_synth.v)
+
+# Synthesize the patched RTL like the reference
+eco1-synth:
+	$(call stage,eco1_synth,$(ECO_RTL) tools/synth_eco.tcl tools/tools.mk $(CONSTRAINTS) \
+	  $(BUILD)/reference/choices.txt,$(BUILD)/1_synth.v,\
+	  rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth && \
+	  FCP_SYNTH_DIR=$(BUILD)/synth FCP_RTL="$(ECO_RTL)" FCP_LIKE=$(BUILD)/reference/choices.txt $(ECO_SYNTH_ENV) \
+	    $(SYNTHESIS_ECO) && \
+	  cp $(BUILD)/synth/fcp_top.v $(BUILD)/1_synth.v)
+	@grep -h "FLOW-063" $(BUILD)/eco1_synth.log || true
 
 eco1-patch:
 	$(call stage,eco1_patch,$(START_BUILD)/$(FINAL_OF_START).v $(START_BUILD)/scan_chains.txt $(BUILD)/1_synth.v \

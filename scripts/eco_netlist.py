@@ -16,8 +16,7 @@ for lane in range(15):
     NEW_REGISTERS[f"u_credit_mgr.avail_seen[{lane}]$_DFF_P_"] = f"u_credit_mgr.credit_avail[{lane}]$_SDFF_PP0_"
 GAP_REGISTER = "u_frame_fifo.rd_gap$_SDFF_PP0_"
 SYNC_STAGE = "u_frame_fifo.g_sync[{bit}].u_wr_to_rd.u_stage1"
-RESET_STAGES = ["u_rst_core_core.u_stage3", "u_rst_lnk_core.u_stage3"]
-JOIN_CELLS = {"or": "OR2x2_ASAP7_75t_R", "nor": "NOR2x1_ASAP7_75t_R", "nand": "NAND2x1_ASAP7_75t_R"}
+JOIN_CELLS = {"or": "OR2x2_ASAP7_75t_R", "and": "AND2x2_ASAP7_75t_R", "inv": "INVx1_ASAP7_75t_R"}
 
 
 class PatchError(Exception):
@@ -175,7 +174,8 @@ def join_net(start, sources):
 
 
 def tcl_name(name):
-    return "{" + name + "}"
+    """A name as the database keeps it, with the brackets of a flattened register escaped"""
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
 
 def register_loads(start, net):
@@ -286,20 +286,28 @@ def main():
             stitched.append((register, neighbour_name, next_in_chain[0][0]))
 
         # Show the FIFO empty in the gap: the compare of the read pointer with the write pointer's view
-        # becomes true while the gap register is set and the read side is out of reset, that is while neither
-        # the core reset nor the link reset seen in the core is asserted
+        # becomes true while the gap register is set and the read side is out of reset. The read side's
+        # not-reset is the net that already gates each synchronized pointer bit into the compare.
         sources = [start.cells[SYNC_STAGE.format(bit=bit)][1]["QN"] for bit in range(4)]
         equal = join_net(start, sources)
         say(f"the synchronized write pointer joins at net {equal}, driven by {start.driver[equal][0]}, "
             f"with {len(start.loads[equal])} loads")
         gap_n = new_net[synth.cells[GAP_REGISTER][1]["QN"]]
-        reset_n = [start.cells[name][1]["QN"] for name in RESET_STAGES]
-        read_reset = PREFIX + "read_reset"
+        read_enable = set()
+        for source in sources:
+            gates = [name for name, pin in start.loads[source] if pin != "SI"]
+            if len(gates) != 1 or not start.cells[gates[0]][0].startswith("AND2"):
+                raise PatchError(f"{source} does not enter the compare through one AND2")
+            read_enable |= {net for _, net in start.inputs(gates[0]) if net != source}
+        if len(read_enable) != 1:
+            raise PatchError(f"the synchronized pointer bits are gated by {len(read_enable)} nets, not by one")
+        read_enable = read_enable.pop()
+        say(f"the read side's reset gates the synchronized pointer through net {read_enable}")
+        gap = PREFIX + "gap"
         gap_open = PREFIX + "gap_open"
         equal_gap = PREFIX + "equal_gap"
-        cells.append((PREFIX + "cell_read_reset", JOIN_CELLS["nand"],
-                      {"A": reset_n[0], "B": reset_n[1], "Y": read_reset}))
-        cells.append((PREFIX + "cell_gap_open", JOIN_CELLS["nor"], {"A": gap_n, "B": read_reset, "Y": gap_open}))
+        cells.append((PREFIX + "cell_gap", JOIN_CELLS["inv"], {"A": gap_n, "Y": gap}))
+        cells.append((PREFIX + "cell_gap_open", JOIN_CELLS["and"], {"A": gap, "B": read_enable, "Y": gap_open}))
         cells.append((PREFIX + "cell_equal_gap", JOIN_CELLS["or"], {"A": equal, "B": gap_open, "Y": equal_gap}))
         moves += [(name, pin, equal_gap) for name, pin in start.loads[equal]]
         touched.add(equal)

@@ -23,12 +23,12 @@ layers = ["M8", "V8", "M9"]
 except = ["u_frame_fifo.rd_gap$_SDFF_PP0_", "u_credit_mgr.avail_seen[*]$_DFF_P_"]
 reason = "the ECO adds these 16 registers, each clocked from the leaf net of the register that feeds it; the tree's buffers, their places and its other sinks are kept"
 
-# The patch synthesizes to 45 cells (16 registers, 26 gates of their fan-in cones, 3 gates that join the read
+# The patch synthesizes to 44 cells (16 registers, 25 gates of their fan-in cones, 3 gates that join the read
 # gap to the pointer compare), connects 88 nets and leaves no gate dead. Repair may add as many cells again,
 # and the router may move a neighbour's wire for each net that the patch connects.
 [[goal]]
 figure = "cells_added"
-max = 90
+max = 88
 
 [[goal]]
 figure = "cells_removed"
