@@ -282,9 +282,10 @@ IR-drop analysis.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database into ``build/fcp/views``, and
-``make check-views`` reads each of them back and compares it with the block. The views are built from the
-committed scripts and are not committed.
+``make views`` builds the hand-off views of release 1.2 from the ECO's routed database into
+``build/fcp_eco1/views``, and ``make check-views`` reads each of them back and compares it with the block.
+``make views-1.1`` builds those of release 1.1 into ``build/fcp/views``. The views are built from the committed
+scripts and are not committed.
 
 =============================== ==================================================================================
 File                            Content

@@ -100,7 +100,7 @@ views-build: gds
 # Read every hand-off view back and compare it with the final layout: the abstract, netlist, parasitics and
 # GDS with its DEF, each timing view with the block's own timing at its ports, and each mode's hand-off
 # constraints with the mode's own, both read by the timer
-.PHONY: check-views check-views-fails
+.PHONY: check-views-build check-views-fails-build
 VIEW_CHECKS := build/checks/views
 
 # Report the block's port timing of each mode at each corner into a folder
@@ -128,7 +128,7 @@ SDC_REPORTS = \
     done; \
   done
 
-check-views:
+check-views-build:
 	@rm -rf $(VIEW_CHECKS) && mkdir -p $(VIEW_CHECKS)
 	@echo "check-views: database read back"
 	@FCP_ODB=$(VIEWS)/fcp_top.odb FCP_ODB_DEF=$(VIEW_CHECKS)/odb_readback.def \
@@ -141,7 +141,7 @@ check-views:
 # The same check on doctored views, which it must refuse: one pin of the abstract moved by a pin pitch, and
 # one input budget of func64 made 25 ps longer. The other views are linked, not copied.
 DOCTORED := build/checks/views_doctored
-check-views-fails:
+check-views-fails-build:
 	@rm -rf $(DOCTORED) && mkdir -p $(DOCTORED)/lef $(DOCTORED)/sdc $(DOCTORED)/reports
 	@for view in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$(basename $$view) $(DOCTORED)/lef/; done
 	@for view in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$(basename $$view) $(DOCTORED)/sdc/; done

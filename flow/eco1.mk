@@ -76,6 +76,14 @@ views: eco1
 
 views-1.1: views-build
 
+# Read the ECO's hand-off views back, and show the check refusing doctored ones
+.PHONY: check-views check-views-fails
+check-views:
+	$(ECO_MAKE) check-views-build
+
+check-views-fails:
+	$(ECO_MAKE) check-views-fails-build
+
 # The ECO's runs through the bench check on the frozen RTL, where three must fail, and on the patched RTL, where
 # all must pass
 .PHONY: eco-runs eco-runs-fails

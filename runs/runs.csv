@@ -29,3 +29,7 @@ signoff_release11,2026-12-20,6_2_eco,42.8,0,3.4,0,0,7241.6,"make signoff --recor
 release11_make_signoff,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"677a652, clean clone: make signoff rebuilt a DEF identical to build/fcp; SIGNOFF PASS, 29 checks, four modes; project checks pass; about 96 minutes (release.rst)"
 release11_bars,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"677a652: signoff run --release on the clean clone's layout: SIGNOFF PASS, 29 checks (release.rst)"
 release11_ci,2026-12-21,3_3_place_global,,,,,,,"677a652: .ci/run in a clean clone with an empty HOME, exit 0, 17 minutes (release.rst)"
+eco1_read_gap_only,2026-12-21,6_3_eco1,21.7,0,4.2,,0,,"flow's extraction: first ECO layout, the read gap alone with a plain gap flop on no chain; 20 cells added; setup and hold as on release 1.1; not adopted after the ECO review (E1, E2)"
+eco1_first,2026-12-21,6_3_eco1,36.3,0,3.4,,0,,"read gap and credit take, the gap's reset joined from the reset synchronizers: sign-off setup 36.3 ps (flow 19.3); whole run SIGNOFF FAIL: equiv undecided on 58 decoder registers, parasitics, power and IR on unescaped register names (signoff_eco1_first.rst)"
+eco1_runs,2026-12-21,,,,,,,,"make eco-runs: adjacent_bb_scs, adjacent_first_beats and grant_race fail on the release 1.1 RTL; all four runs pass on the patched RTL (eco1_runs.rst)"
+signoff_eco1,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"make signoff --record on the ECO layout (synthesis like release 1.1, read side's not-reset, escaped names): SIGNOFF PASS, 29 checks, four modes; 44 cells added, 0 removed, 121 nets routed again; project checks pass (signoff_eco1.rst, eco1_layout.rst)"

@@ -21,3 +21,25 @@ fcp,setup_slack_ns,0.042773
 fcp,synth_cells,41277
 fcp,timed_endpoints,76578
 fcp,wire_length_um,396026
+fcp_eco1,bench_beats_after_lane_ready_low,11
+fcp_eco1,bench_cell_allocations,1398
+fcp_eco1,bench_credit_latency_ns,5.407
+fcp_eco1,bench_cut_through_latency_ns,20.129
+fcp_eco1,bench_cycles,23018
+fcp_eco1,bench_rate_switch_ns,13.99
+fcp_eco1,bench_register_access_cycles,7
+fcp_eco1,bench_rx_words_per_link_cycle,1
+fcp_eco1,bench_xbar_words_per_core_cycle,1
+fcp_eco1,cell_area_um2,7249.29
+fcp_eco1,core_area_um2,34110.2
+fcp_eco1,die_area_um2,34977.1
+fcp_eco1,excepted_endpoints,3972
+fcp_eco1,exceptions,30
+fcp_eco1,hold_slack_ns,0.003398
+fcp_eco1,max_delays_ns,0.94118
+fcp_eco1,period_ns,0.94118
+fcp_eco1,power_mw,61.2327
+fcp_eco1,setup_slack_ns,0.042775
+fcp_eco1,synth_cells,41539
+fcp_eco1,timed_endpoints,76706
+fcp_eco1,wire_length_um,396620
