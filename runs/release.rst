@@ -1,6 +1,125 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Both release runs of release 1.2 were made at commit ``4578095``, the commit whose message begins "Release 1.2",
+in a clean clone with an empty build folder. The release is named by that commit.
+
+``make signoff`` started at 03:48. It rebuilt the release 1.1 layout from synthesis through its ECO stage in 21
+minutes, with the CI run below sharing the machine, and its final DEF is byte for byte that of ``build/fcp``. The
+ECO then synthesized the frozen RTL as a reference (byte for byte the frozen netlist) and the patched RTL like it,
+wrote the netlist patch and laid it out in 6 minutes, and its DEF is byte for byte that of the ECO layout of
+``runs/signoff_eco1.rst``. The GDS, the views, the picture and the duty-cycle figures took 4 minutes. The
+sign-off command then ran on ``signoff/fcp_eco1.toml`` for 37 minutes: ``SIGNOFF PASS`` in func64, func32, shift
+and capture, 29 checks passed and none open, and the record check found every main figure within 2% of
+``runs/signoff.csv`` (24 of 24). The project's checks on the ECO layout and ``make eco-runs`` then passed. The
+whole run took 73 minutes. The clone holds no ``../shared``, so its lock check was not applicable; the run below
+compared the lock.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 91 s
+   PASS  size         2 of 2 items passed, 117 s
+   PASS  structure    7 of 7 items passed, 142 s
+   PASS  design       14 of 14 items passed, 305 s
+   PASS  frozen       10 of 10 items passed, 357 s
+   PASS  lvs          7 of 7 items passed, 533 s
+   PASS  crossings    16 of 16 items passed, 612 s
+   PASS  parasitics   3 of 3 items passed, 639 s
+   PASS  electrical   25 of 25 items passed, 640 s
+   PASS  slack        96 of 96 items passed, 650 s
+   PASS  corners      17 of 17 items passed, 652 s
+   PASS  equiv        6 of 6 items passed, 693 s
+   PASS  coverage     3 of 3 items passed, 696 s
+   PASS  routing      6 of 6 items passed, 878 s
+   PASS  macros       15 of 15 items passed, 885 s
+   PASS  power        7 of 7 items passed, 1143 s
+   PASS  bench        19 of 19 items passed, 1233 s
+   PASS  gatesim      24 of 24 items passed, 1281 s
+   PASS  drc          3 of 3 items passed, 1342 s
+   PASS  ir           2 of 2 items passed, 1384 s
+   PASS  mutants      2 of 2 items passed, 1412 s
+   PASS  rtl          7 of 7 items passed, 2042 s
+   PASS  exceptions   3 of 3 items passed, 2238 s
+   PASS  constrained  33 of 33 items passed, 2239 s
+   PASS  clocks       32 of 32 items passed, 2239 s
+   PASS  sdc          46 of 46 items passed, 2241 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fcp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   check_scan: PASS
+   check_xprop: PASS
+   check_slvt: PASS
+   check_chains: PASS
+   check_rate_switch: PASS
+   check_clocks: PASS
+   eco_runs: PASS
+
+``signoff run signoff/fcp_eco1.toml --release --out build/signoff/fcp_eco1_release`` then applied the release
+bars to the same layout, from 05:04 to 05:40 (36 minutes): ``SIGNOFF PASS``, 30 checks passed and none open. For
+this run ``../shared`` beside the clone was a link to the locked files, which the lock check compared (40 files,
+none changed), and the link was removed afterwards. At a release the extra bench is not counted, and the mutants
+and coverage bars held on the design's own bench alone (30 of 30 and 16 of 20 mutants, 96.3% of lines and 95.3% of
+branches).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  size         2 of 2 items passed, 113 s
+   PASS  structure    7 of 7 items passed, 133 s
+   PASS  design       14 of 14 items passed, 338 s
+   PASS  frozen       10 of 10 items passed, 403 s
+   PASS  electrical   25 of 25 items passed, 680 s
+   PASS  parasitics   3 of 3 items passed, 682 s
+   PASS  lvs          7 of 7 items passed, 696 s
+   PASS  slack        96 of 96 items passed, 698 s
+   PASS  corners      17 of 17 items passed, 699 s
+   PASS  crossings    16 of 16 items passed, 723 s
+   PASS  coverage     3 of 3 items passed, 745 s
+   PASS  bench        19 of 19 items passed, 747 s
+   PASS  equiv        6 of 6 items passed, 813 s
+   PASS  routing      6 of 6 items passed, 1040 s
+   PASS  macros       15 of 15 items passed, 1116 s
+   PASS  power        7 of 7 items passed, 1118 s
+   PASS  gatesim      24 of 24 items passed, 1191 s
+   PASS  drc          3 of 3 items passed, 1311 s
+   PASS  ir           2 of 2 items passed, 1338 s
+   PASS  mutants      2 of 2 items passed, 1415 s
+   PASS  rtl          7 of 7 items passed, 1991 s
+   PASS  constrained  33 of 33 items passed, 2154 s
+   PASS  clocks       32 of 32 items passed, 2154 s
+   PASS  exceptions   3 of 3 items passed, 2154 s
+   PASS  sdc          46 of 46 items passed, 2155 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fcp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` ran at the same commit in another clean clone with an empty ``HOME``, from 03:48, beside the run
+above. Every step passed and ``make ci`` ended after its last step, the floorplan check's refusals, in 17 minutes
+47 seconds. Its lock checks found no locked limits to compare there and were not applicable. The checks of
+``signoff/fcp_eco1.toml`` in it (lock, design, bench and mutants) passed in 3.5 minutes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        19 of 19 items passed, 62 s
+   PASS  mutants      2 of 2 items passed, 207 s
+   SIGNOFF PARTIAL fcp_eco1 (not signed off): 3 passed; not applicable: lock; not run: coverage, ...
+
 Release 1.1
 -----------
 

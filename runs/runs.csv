@@ -33,3 +33,6 @@ eco1_read_gap_only,2026-12-21,6_3_eco1,21.7,0,4.2,,0,,"flow's extraction: first 
 eco1_first,2026-12-21,6_3_eco1,36.3,0,3.4,,0,,"read gap and credit take, the gap's reset joined from the reset synchronizers: sign-off setup 36.3 ps (flow 19.3); whole run SIGNOFF FAIL: equiv undecided on 58 decoder registers, parasitics, power and IR on unescaped register names (signoff_eco1_first.rst)"
 eco1_runs,2026-12-21,,,,,,,,"make eco-runs: adjacent_bb_scs, adjacent_first_beats and grant_race fail on the release 1.1 RTL; all four runs pass on the patched RTL (eco1_runs.rst)"
 signoff_eco1,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"make signoff --record on the ECO layout (synthesis like release 1.1, read side's not-reset, escaped names): SIGNOFF PASS, 29 checks, four modes; 44 cells added, 0 removed, 121 nets routed again; project checks pass (signoff_eco1.rst, eco1_layout.rst)"
+release12_make_signoff,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"4578095, clean clone: make signoff rebuilt release 1.1's DEF and the ECO's DEF byte for byte; SIGNOFF PASS on fcp_eco1.toml, 29 checks, four modes, record 24 of 24; project checks and eco-runs pass; 73 minutes (release.rst)"
+release12_bars,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"4578095: signoff run --release on the clean clone's ECO layout: SIGNOFF PASS, 30 checks with the lock; 36 minutes (release.rst)"
+release12_ci,2026-12-21,3_3_place_global,,,,,,,"4578095: .ci/run in a clean clone with an empty HOME, ended with no error after its last step, 17 min 47 s; fcp_eco1 lock, design, bench and mutants pass (release.rst)"
