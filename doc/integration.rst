@@ -269,7 +269,12 @@ compares the length and polarity that it measures with that list.
 
 Thirty-two flip-flops stay off the chains, because a shift through them would stop the link clock or reset a
 domain. They are the rate mux's four (``u_rate_mux.u_req64``, ``u_req32``, ``u_en64`` and ``u_en32``) and the four
-of each of the seven reset synchronizers.
+of each of the seven reset synchronizers. With the reset pins high, the synchronizers release their domains four
+``scan_clk`` edges after that clock starts, so let at least four edges pass before the first capture.
+
+``make check-capture`` simulates capture cycles on the final netlist without delays and compares every flip-flop
+on the chains with the synthesized netlist before scan. The flip-flops that take an SRAM's read data are not
+compared there, because the macros hold no known data in that run.
 
 Estimates
 ---------

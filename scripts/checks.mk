@@ -13,20 +13,27 @@ SLVT_DEF ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).def
 CHAINS_NETLIST ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).v
 RATE_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
 SYNTH_NETLIST ?= $(CHECKS_BUILD)/1_synth.v
+CAPTURE_NETLIST ?= $(CHECKS_BUILD)/$(CHECKS_STAGE).v
+CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
 CLOCKS_REPORT ?= $(CHECKS_BUILD)/$(or $(FINAL),6_2_eco).txt
 CLOCKS_DUTY ?= $(CHECKS_BUILD)/checks/duty_cycle.txt
 CLOCKS_SIGNOFF ?= build/signoff/fcp/report.json
 CHECKS_DESIGN ?= design.json
 
-.PHONY: checks check-scan check-xprop check-slvt check-chains check-rate-switch check-clocks check-clocks-fails \
-        checks-selftest
+.PHONY: checks check-scan check-capture check-xprop check-slvt check-chains check-rate-switch check-clocks \
+        check-clocks-fails checks-selftest
 
-checks: check-scan check-xprop check-slvt check-chains check-rate-switch check-clocks
+checks: check-scan check-capture check-xprop check-slvt check-chains check-rate-switch check-clocks
 
 # Scan shift through every chain
 check-scan:
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(CHECKS_CHAINS) \
 	  --figures $(CHECKS_FIGURES)/scan.txt --work $(CHECKS_WORK)/scan
+
+# Capture cycles through every chain, against the synthesized netlist before scan
+check-capture:
+	python3 scripts/check_capture.py --netlist $(CAPTURE_NETLIST) --reference $(CAPTURE_REFERENCE) \
+	  --chains $(CHECKS_CHAINS) --figures $(CHECKS_FIGURES)/capture.txt --work $(CHECKS_WORK)/capture
 
 # No control output unknown after reset and in idle
 check-xprop:
@@ -102,6 +109,13 @@ checks-selftest:
 	$(DOCTOR) netlist $(SCAN_NETLIST) $(SELFTEST)/open_scan_out.v --float "scan_out[1]"
 	$(call expect_miss,scan_open,no marker at scan_out,python3 scripts/check_scan.py --netlist $(SELFTEST)/open_scan_out.v \
 	  --chains $(CHECKS_CHAINS) --figures $(SELFTEST)/scan_open.txt --work $(SELFTEST)/scan)
+
+# A scan flop that shifts in capture instead of taking its functional input
+	$(DOCTOR) netlist $(CAPTURE_NETLIST) $(SELFTEST)/capture_shift.v \
+	  --tie "u_datapath.u_packer.ev_abort\$$_SDFF_PP0_.SE=1'b1"
+	$(call expect_miss,capture,mismatches: u_datapath.u_packer.ev_abort,python3 scripts/check_capture.py \
+	  --netlist $(SELFTEST)/capture_shift.v --reference $(CAPTURE_REFERENCE) --chains $(CHECKS_CHAINS) \
+	  --figures $(SELFTEST)/capture.txt --work $(SELFTEST)/capture)
 
 # A control output without its driver
 	$(DOCTOR) netlist $(SYNTH_NETLIST) $(SELFTEST)/open_reset_req.v --float lnk_reset_req
