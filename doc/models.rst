@@ -212,7 +212,9 @@ Run                       Settings                               States    Rules
 The figures are from one thread of a shared machine. ``make -f formal/model.mk model`` now takes 8 minutes 37
 seconds in all, with the protocol run at 170 s, and every run stays under its five minutes.
 ``make -f formal/model.mk model-as-written`` took 4 minutes 38 seconds, and all 18 of its runs failed as
-expected. In the ``pipeline`` run a frame without credit is right behind a BB_SCs marker that recovers a credit
+expected. ``make model`` and ``make model-as-written`` from the repository's Makefile later gave the same states
+and rules in every run, in 10 minutes 47 seconds and 6 minutes 41 seconds, with a sign-off run sharing the
+machine (protocol 186 s, pipeline 220 s, ``pipeline_window4`` 209 s). In the ``pipeline`` run a frame without credit is right behind a BB_SCs marker that recovers a credit
 in 54,144 states, and right behind a Link Reset marker in 162,496 states. ``pipeline_window4`` has no frames
 without credit, because with them the run did not finish within five minutes.
 

@@ -64,7 +64,8 @@ run time, script                 31.9 s                    31.6 s
 run time, ``make check-capture`` 33.4 s                    28.7 s
 ================================ ========================= =========================
 
-Both runs pass. ``make checks-eco1`` was then run on the ECO layout with the check in ``make checks``, and every check of it passed. The ``make check-capture`` runs had the variables of ``make checks-eco1`` for release 1.2 and
+Both runs pass. ``make checks-eco1`` was then run on the ECO layout with the check in ``make checks``, and every
+check of it passed. The ``make check-capture`` runs had the variables of ``make checks-eco1`` for release 1.2 and
 ``CHECKS_STAGE=6_2_eco`` for release 1.1, with the work and figure folders moved to a scratch folder. Lines of the
 release 1.2 run::
 

@@ -120,6 +120,33 @@ above. Every step passed and ``make ci`` ended after its last step, the floorpla
    PASS  mutants      2 of 2 items passed, 207 s
    SIGNOFF PARTIAL fcp_eco1 (not signed off): 3 passed; not applicable: lock; not run: coverage, ...
 
+Release 1.1 at the release 1.2 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.1`` ran at 06:04 in the same clean clone of ``4578095``, on the build folder of the runs above. It
+found the release 1.1 layout unchanged, wrote its views, picture and duty-cycle figures, and ran the sign-off
+command on ``signoff/fcp.toml`` with the frozen design description: ``SIGNOFF PASS`` in the four modes, 28 checks
+passed and none open, the record check 24 of 24 within 2% of ``runs/signoff.csv``. Its figures equal those of
+``signoff_release11.rst`` (setup +42.8 ps, hold +3.4 ps, 47,080 cells, 61.2 mW, IR drop 1.90%). The project's checks on the release 1.1 layout then passed. The
+whole run took 47 minutes. As above, the clone holds no ``../shared``, so its lock check was not applicable.
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed, 801 s
+   PASS  mutants      2 of 2 items passed, 1662 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fcp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   check_scan: PASS
+   check_xprop: PASS
+   check_slvt: PASS
+   check_chains: PASS
+   check_rate_switch: PASS
+   check_clocks: PASS
+
+``make check-views`` and ``make check-views-fails`` then ran in that clone on the release 1.2 views of the runs
+above. The views were read back (7 passed, 0 failed, 5 minutes), and the doctored abstract with a moved pin and
+the doctored constraints with a longer budget were both refused.
+
 Release 1.1
 -----------
 

@@ -37,3 +37,6 @@ release12_make_signoff,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"4578095, clean
 release12_bars,2026-12-21,6_3_eco1,42.8,0,3.4,0,0,7249.3,"4578095: signoff run --release on the clean clone's ECO layout: SIGNOFF PASS, 30 checks with the lock; 36 minutes (release.rst)"
 release12_ci,2026-12-21,3_3_place_global,,,,,,,"4578095: .ci/run in a clean clone with an empty HOME, ended with no error after its last step, 17 min 47 s; fcp_eco1 lock, design, bench and mutants pass (release.rst)"
 capture_sim,2026-12-21,6_3_eco1,,,,,,,"make check-capture on the final netlists of release 1.2 and 1.1: 8 patterns, 93.8% of flop bits compared, 0 mismatches, about 32 s each; checks-selftest refuses a scan flop with SE tied to 1; make checks-eco1 then passed every check with capture on the ECO layout (capture_sim.rst)"
+model_main,2026-12-21,,,,,,,,"make model from the repository's Makefile: protocol, pipeline and pipeline_window4 pass with the recorded states, 10 min 47 s; make model-as-written: all 18 runs fail as expected, 6 min 41 s (models.rst)"
+release12_signoff11,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"4578095, clean clone: make signoff-1.1 on the rebuilt release 1.1 layout: SIGNOFF PASS on fcp.toml, 28 checks, four modes, record 24 of 24; project checks pass; 47 minutes (release.rst)"
+release12_check_views,2026-12-21,6_3_eco1,,,,,,,"4578095, clean clone: make check-views on the release 1.2 views, 7 passed; make check-views-fails refused the moved pin and the longer budget (release.rst)"
