@@ -134,6 +134,7 @@ flow-ci: place-global
 # Project checks, models and the layout after placement
 include scripts/checks.mk
 include formal/model.mk
+include formal/proof.mk
 -include flow/backend.mk
 include flow/eco1.mk
 
@@ -157,13 +158,14 @@ mutants:
 coverage:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only coverage --out build/signoff_coverage
 
-# What CI runs on every landing: the frozen design's checks, the ECO's patches applied to a copy and its
-# configuration's checks, then the flow through global placement
+# What CI runs on every landing: the frozen design's checks, the ECO's patches applied to a copy, its
+# configuration's checks and the room proof, then the flow through global placement
 ci:
 	python3 model/fcp_model.py --self-test
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/fcp_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco1
+	$(MAKE) --no-print-directory prove-room prove-room-fails
 	$(MAKE) --no-print-directory flow-ci
 
 # Rate switch under traffic on the final routed netlist, with the duty-cycle distortion that timing of the
@@ -186,12 +188,14 @@ signoff: eco1
 	signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \
 	$(ECO_MAKE) checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-runs || status=1; \
+	$(MAKE) --no-print-directory prove-room || status=1; \
 	exit $$status
 
-# The project's checks on the ECO layout alone, and the ECO's runs on both RTLs
+# The project's checks on the ECO layout alone, the ECO's runs on both RTLs and the room proof
 checks-eco1:
 	$(ECO_MAKE) checks $(ECO_CHECKS)
 	$(MAKE) --no-print-directory eco-runs
+	$(MAKE) --no-print-directory prove-room
 
 # The same for release 1.1 alone, on its own layout and configuration
 signoff-1.1: gds views-build picture duty-cycle

@@ -302,3 +302,31 @@ and 24 at 2). It found no fault in the RTL. The faults that both reviews showed 
      - low
      - The text was corrected.
      - ``reset_link``, ``link_reset``
+
+After release 1.2
+-----------------
+
+A formal proof of the packer's room check on the release 1.2 RTL (``make prove-room``), written to answer the
+last mutant survivor, found the case below. It holds in release 1.1 too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The register file refuses ``ENABLE`` only while the free list loads, and the packer's spare cell and the
+       free list's output fill a few core cycles after the load ends. A lane granted during the load (a Link
+       Reset completed and an allotment written then), an ``ENABLE`` write that lands in the cycle in which the
+       load ends, and a credited first beat on that lane in the next cycle drop the frame in ``DROP_NO_BUFFER``
+       with the pool full, which the drop table does not allow. The credit is taken, so no credit is lost.
+     - low
+     - Not fixed in the RTL. The interface page now asks software to write ``ENABLE`` only after ``STATUS`` has
+       shown the free list loaded, which leaves the cell registers time to fill. An RTL fix would report the list
+       loaded only once the packer holds a cell, and is left for a later ECO.
+     - ``make prove-room`` (with the software rule), ``make prove-room-edge`` (fails without it). No bench run
+       reaches the case.

@@ -229,8 +229,9 @@ lane; it is recovered by the next Link Reset, which the partner starts after its
 
 Frames that arrive between a reset and the Link Reset completion are dropped on their disabled lanes. After a
 link domain reset the lanes keep their ``granted`` count until the completion, so a frame on a lane that software
-has enabled again can be stored with the credit it was given earlier. Software can write allotments and lane enables at any time after the free list has loaded; an
-allotment raised after the completion is given to the partner by VC_RDYs at once.
+has enabled again can be stored with the credit it was given earlier. Software can write allotments and lane
+enables at any time once a read of ``STATUS`` has shown the free list loaded. An allotment raised after the
+completion is given to the partner by VC_RDYs at once.
 
 Crossbar output
 ---------------
@@ -288,10 +289,13 @@ Address  Name               Access Fields
 ``0300`` counters           RW     16-bit counters, saturating at ``FFFF``; any write clears one
 ======== ================== ====== ====================================================================
 
-A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is
-acknowledged. A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that
-would take the sum of the allotments above 15, is refused and leaves the old value. Each refusal applies to its
-field alone; the other fields of the write are taken.
+A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is acknowledged.
+The refusal ends with the load, a few core cycles before the packer holds its first cell, so an ``ENABLE`` write
+that lands in those cycles is taken, and a credited frame that reaches the lane then is dropped in
+``DROP_NO_BUFFER``. Write ``ENABLE`` only after ``STATUS`` has shown the free list loaded. A write of ``ALLOT``
+above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that would take the sum of the allotments
+above 15, is refused and leaves the old value. Each refusal applies to its field alone; the other fields of the
+write are taken.
 
 ======== =========================== ==========================================================
 Address  Counter                     Counts

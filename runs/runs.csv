@@ -40,3 +40,4 @@ capture_sim,2026-12-21,6_3_eco1,,,,,,,"make check-capture on the final netlists 
 model_main,2026-12-21,,,,,,,,"make model from the repository's Makefile: protocol, pipeline and pipeline_window4 pass with the recorded states, 10 min 47 s; make model-as-written: all 18 runs fail as expected, 6 min 41 s (models.rst)"
 release12_signoff11,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"4578095, clean clone: make signoff-1.1 on the rebuilt release 1.1 layout: SIGNOFF PASS on fcp.toml, 28 checks, four modes, record 24 of 24; project checks pass; 47 minutes (release.rst)"
 release12_check_views,2026-12-21,6_3_eco1,,,,,,,"4578095, clean clone: make check-views on the release 1.2 views, 7 passed; make check-views-fails refused the moved pin and the longer budget (release.rst)"
+packer_room_proof,2026-12-21,,,,,,,,"make prove-room: the packer's room check and the mutant of fcp_packer.sv 141 proved equal to the packer on the patched RTL by k-induction, with the STATUS rule (about 1 min); make prove-room-fails finds first beats with no cell ready on release 1.1; make prove-room-edge finds design review A1 without the rule (packer_room_proof.rst)"

@@ -1,0 +1,51 @@
+# Packer room check
+
+[tasks]
+prove
+reach
+release11
+edge
+loading
+
+[options]
+prove: mode prove
+prove: depth 12
+reach: mode bmc
+reach: depth 300
+release11: mode bmc
+release11: depth 300
+edge: mode bmc
+edge: depth 300
+loading: mode cover
+loading: depth 24
+
+[engines]
+prove: smtbmc yices
+reach: abc bmc3
+release11: abc bmc3
+edge: abc bmc3
+loading: smtbmc yices
+
+[script]
+prove: read_slang -D FCP_READ_GAP -G MITER=1 eco/fcp_pkg.sv eco/fcp_async_fifo.sv eco/fcp_packer.sv eco/fcp_free_list.sv eco/fcp_credit_mgr.sv eco/fcp_rr_arbiter.sv eco/fcp_reg_core.sv eco/fcp_regfile.sv fcp_packer_mutant.sv room_cuts.sv room_props.sv --top fcp_room_props
+reach: read_slang -D FCP_READ_GAP -G REACH=1 eco/fcp_pkg.sv eco/fcp_async_fifo.sv eco/fcp_packer.sv eco/fcp_free_list.sv eco/fcp_credit_mgr.sv eco/fcp_rr_arbiter.sv eco/fcp_reg_core.sv eco/fcp_regfile.sv room_cuts.sv room_props.sv --top fcp_room_props
+release11: read_slang frozen/fcp_pkg.sv frozen/fcp_async_fifo.sv frozen/fcp_packer.sv frozen/fcp_free_list.sv frozen/fcp_credit_mgr.sv frozen/fcp_rr_arbiter.sv frozen/fcp_reg_core.sv frozen/fcp_regfile.sv room_cuts.sv room_props.sv --top fcp_room_props
+edge: read_slang -D FCP_READ_GAP -G STATUS_RULE=0 eco/fcp_pkg.sv eco/fcp_async_fifo.sv eco/fcp_packer.sv eco/fcp_free_list.sv eco/fcp_credit_mgr.sv eco/fcp_rr_arbiter.sv eco/fcp_reg_core.sv eco/fcp_regfile.sv room_cuts.sv room_props.sv --top fcp_room_props
+loading: read_slang -D FCP_READ_GAP eco/fcp_pkg.sv eco/fcp_async_fifo.sv eco/fcp_packer.sv eco/fcp_free_list.sv eco/fcp_credit_mgr.sv eco/fcp_rr_arbiter.sv eco/fcp_reg_core.sv eco/fcp_regfile.sv room_cuts.sv room_props.sv --top fcp_room_props
+
+# Cut the frame FIFO entries, then the synchronizers and clock gates
+cutpoint fcp_room_props/u_frame_fifo.storage
+opt_clean
+cutpoint -blackbox
+
+# Cut the credit manager at its credit output, except where its credit is the point
+~loading: cutpoint fcp_room_props/credit_avail
+prep -top fcp_room_props
+
+[files]
+# Name every file from the repository's root, where make runs the job
+formal/room_cuts.sv
+formal/room_props.sv
+build/proof/fcp_packer_mutant.sv
+eco/ build/fcp_eco1/src/rtl/
+frozen/ rtl/
