@@ -147,6 +147,9 @@ whole run took 47 minutes. As above, the clone holds no ``../shared``, so its lo
 above. The views were read back (7 passed, 0 failed, 5 minutes), and the doctored abstract with a moved pin and
 the doctored constraints with a longer budget were both refused.
 
+``.ci/run`` with the room proof in ``make ci`` (commit ``8fd65a9``) ran in a clean clone with an empty ``HOME``
+and ended with exit 0 in 19 minutes 43 seconds. The proof passed and its release 1.1 run failed as it must.
+
 Release 1.1
 -----------
 

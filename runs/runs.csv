@@ -41,3 +41,4 @@ model_main,2026-12-21,,,,,,,,"make model from the repository's Makefile: protoco
 release12_signoff11,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"4578095, clean clone: make signoff-1.1 on the rebuilt release 1.1 layout: SIGNOFF PASS on fcp.toml, 28 checks, four modes, record 24 of 24; project checks pass; 47 minutes (release.rst)"
 release12_check_views,2026-12-21,6_3_eco1,,,,,,,"4578095, clean clone: make check-views on the release 1.2 views, 7 passed; make check-views-fails refused the moved pin and the longer budget (release.rst)"
 packer_room_proof,2026-12-21,,,,,,,,"make prove-room: the packer's room check and the mutant of fcp_packer.sv 141 proved equal to the packer on the patched RTL by k-induction, with the STATUS rule (about 1 min); make prove-room-fails finds first beats with no cell ready on release 1.1; make prove-room-edge finds design review A1 without the rule (packer_room_proof.rst)"
+ci_room_proof,2026-12-21,3_3_place_global,,,,,,,"8fd65a9: .ci/run in a clean clone with an empty HOME, with the room proof and its release 1.1 run added to make ci: exit 0, 19 min 43 s"
