@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run one of the project's own checks; a failure passes only when signoff/pending lists it
+# Run one of the project's own checks; a failure passes only when tb/pending lists it
 # usage: listed_miss.sh KEY COMMAND...
 set -u
 key=$1
@@ -9,10 +9,10 @@ if "$@"; then
   echo "check $key: passed"
   exit 0
 fi
-row=$(grep -E "^${key}[[:space:]]" signoff/pending 2>/dev/null || true)
+row=$(grep -E "^${key}[[:space:]]" tb/pending 2>/dev/null || true)
 if [ -n "$row" ]; then
-  echo "check $key: FAILED, listed in signoff/pending: ${row#"$key"}"
+  echo "check $key: FAILED, listed in tb/pending: ${row#"$key"}"
   exit 0
 fi
-echo "check $key: FAILED and not listed in signoff/pending"
+echo "check $key: FAILED and not listed in tb/pending"
 exit 1
