@@ -133,10 +133,12 @@ flow-ci: place-global
 
 # Project checks, models and the layout after placement
 include scripts/checks.mk
+include scripts/grade_checks.mk
 include formal/model.mk
 include formal/proof.mk
 -include flow/backend.mk
 include flow/eco1.mk
+include flow/fcp1200.mk
 
 # Unit testbenches of the RTL units
 .PHONY: unit bench mutants coverage ci signoff signoff-1.1 checks-eco1 rate-switch
