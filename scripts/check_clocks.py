@@ -19,8 +19,12 @@ DISTORTION_LIMIT_PS = 5.0
 # Insertion tolerance that the chip can absorb at each interface, as the physical design page derives it: half
 # of the clock's setup uncertainty (3% of the period), the other half being the chip's own tree. The link
 # tree serves both rates, so the 425 MHz clock's uncertainty binds.
-CORE_TOLERANCE_PS = 0.5 * 28.24
-LINK_TOLERANCE_PS = 0.5 * 70.59
+CORE_UNCERTAINTY_PS = 28.24
+LINK_UNCERTAINTY_PS = 70.59
+
+# An early link tree asks the adjacent PCS for as much more hold margin on the block's outputs, and the PCS
+# has 0 ps minimum delay outside, so the tree may come early by no more than the 8 ps hold uncertainty.
+LINK_EARLY_LIMIT_PS = 8.0
 
 # The block's share of the 425 MHz phase margin (1,176.5 ps against the 1,170 ps floor at the link root), as
 # the integration notes split it; the chip keeps 4.4 ps at the pins. At 212.5 MHz the phase is 2,352.9 ps and
@@ -92,8 +96,16 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS)
     parser.add_argument("--core-insertion", type=float, default=CORE_INSERTION_PS)
     parser.add_argument("--link-insertion", type=float, default=LINK_INSERTION_PS)
-    parser.add_argument("--core-tolerance", type=float, default=CORE_TOLERANCE_PS)
-    parser.add_argument("--link-tolerance", type=float, default=LINK_TOLERANCE_PS)
+    parser.add_argument("--core-uncertainty", type=float, default=CORE_UNCERTAINTY_PS,
+                        help="setup uncertainty of core_clk in ps, half of which is the insertion tolerance")
+    parser.add_argument("--link-uncertainty", type=float, default=LINK_UNCERTAINTY_PS,
+                        help="setup uncertainty of lnk64_clk in ps, half of which is the insertion tolerance")
+    parser.add_argument("--core-tolerance", type=float, help="insertion tolerance of core_clk in ps, in place of "
+                        "half the uncertainty")
+    parser.add_argument("--link-tolerance", type=float, help="late insertion tolerance of the link tree in ps, "
+                        "in place of half the uncertainty")
+    parser.add_argument("--link-early", type=float, default=LINK_EARLY_LIMIT_PS,
+                        help="how far in ps the link tree may arrive ahead of its target")
     parser.add_argument("--lnk64-distortion", type=float, default=DISTORTION_SHARE_PS["lnk64_clk"])
     parser.add_argument("--lnk32-distortion", type=float, default=DISTORTION_SHARE_PS["lnk32_clk"])
     parser.add_argument("--signoff-report", help="sign-off report.json, whose mean clock arrivals at SS are held to "
@@ -106,12 +118,21 @@ def main():
     clock_corners = [corner for corner in args.clock_corners.split(",") if corner]
     duty_corners = [corner for corner in args.duty_corners.split(",") if corner]
     targets = {"core": args.core_insertion, "link": args.link_insertion}
-    tolerances = {"core": args.core_tolerance, "link": args.link_tolerance}
+    late_limits = {"core": args.core_tolerance, "link": args.link_tolerance}
+    for domain, uncertainty in (("core", args.core_uncertainty), ("link", args.link_uncertainty)):
+        if late_limits[domain] is None:
+            late_limits[domain] = 0.5 * uncertainty
+    early_limits = {"core": late_limits["core"], "link": min(late_limits["link"], args.link_early)}
     distortion_limits = {"lnk64_clk": args.lnk64_distortion, "lnk32_clk": args.lnk32_distortion}
 
     if os.path.exists(args.figures):
         os.remove(args.figures)
     try:
+        # Refuse a limit that cannot bound anything
+        limits = [args.skew_limit, args.link_early, *late_limits.values(), *distortion_limits.values()]
+        if not all(math.isfinite(limit) and limit > 0.0 for limit in limits):
+            raise CheckError(f"every limit must be a positive number of ps, not {limits}")
+
         # Read both files whole before judging anything
         if args.insertion_corner not in clock_corners:
             raise CheckError(f"the insertion corner {args.insertion_corner} is not among {clock_corners}")
@@ -168,7 +189,7 @@ def main():
     except (CheckError, OSError, ValueError) as error:
         say(f"cannot check: {error}")
         say("FAIL")
-        return 2
+        return 1
 
     misses = []
 
@@ -193,14 +214,19 @@ def main():
                 tree = tree_name(mode, domain)
                 mean = figures[(mode, domain)]
                 offset = mean - target
-                tolerance = tolerances[domain]
+                late, early = late_limits[domain], early_limits[domain]
                 offsets.append((abs(offset), f"{source}_{mode}_{domain}", offset))
-                state = "ok" if abs(offset) <= tolerance else "FAIL"
+                state = "ok" if -early <= offset <= late else "FAIL"
+                if early == late:
+                    window = f"+/- {late:.1f} ps"
+                else:
+                    window = f"-{early:.1f}/+{late:.1f} ps"
                 say(f"insertion ({source}) {mode} {args.insertion_corner} {tree}: {mean:.1f} ps, "
-                    f"{target:g} +/- {tolerance:.1f} ps: {state}")
+                    f"{target:g} {window}: {state}")
                 if state == "FAIL":
+                    bound = f"beyond {late:.1f} ps" if offset > 0 else f"more than {early:.1f} ps early"
                     misses.append(f"insertion delay of {tree} in {mode} at {args.insertion_corner} ({source}) is "
-                                  f"{mean:.1f} ps, {offset:+.1f} ps from {target:g} ps, beyond {tolerance:.1f} ps")
+                                  f"{mean:.1f} ps, {offset:+.1f} ps from {target:g} ps, {bound}")
 
     # Duty-cycle distortion from the link pins to the link root
     for clock, corner, distortion in distortions:
