@@ -134,6 +134,7 @@ flow-ci: place-global
 # Project checks, models and the layout after placement
 include scripts/checks.mk
 include scripts/grade_checks.mk
+include scripts/spares.mk
 include formal/model.mk
 include formal/proof.mk
 -include flow/backend.mk
@@ -141,7 +142,7 @@ include flow/eco1.mk
 include flow/fcp1200.mk
 
 # Unit testbenches of the RTL units
-.PHONY: unit bench mutants coverage ci signoff signoff-1.1 checks-eco1 rate-switch
+.PHONY: unit bench mutants coverage ci ci-base signoff signoff-1.1 checks-eco1 rate-switch
 unit:
 	bash tests/unit/link/run.sh
 	bash tests/unit/datapath/run.sh
@@ -162,10 +163,20 @@ coverage:
 
 # What CI runs on every landing: the frozen design's checks, the ECO's patches applied to a copy, its
 # configuration's checks and the room proof, then the flow through global placement
+# The 1,200 MHz grade's part runs beside the base grade's, with its output shown at the end
 ci:
 	python3 model/fcp_model.py --self-test
+	$(MAKE) --no-print-directory eco-source fcp1200-source
+	@status=0; \
+	echo "ci: the 1,200 MHz grade's checks run beside, log in build/ci_fcp1200.log"; \
+	$(MAKE) --no-print-directory fcp1200-ci > build/ci_fcp1200.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-base || status=1; \
+	wait $$grade || { echo "ci: the 1,200 MHz grade's checks failed"; status=1; }; \
+	cat build/ci_fcp1200.log; \
+	exit $$status
+
+ci-base:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/fcp_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco1
 	$(MAKE) --no-print-directory prove-room prove-room-fails
 	$(MAKE) --no-print-directory flow-ci

@@ -3,10 +3,10 @@
 include = "signoff/fcp1200.limits.toml"
 design = "$design"
 
-# Release 1.2's sources, patched as the ECO patches them, with the grade's core clock, and the grade's own
-# synthesis and layout
+# Release 1.2's sources with the grade's patch of the read-ahead buffer, at the grade's core clock, and the
+# grade's own synthesis and layout
 [vars]
-design = "build/fcp1200/src/design.json"
+design = "build/fcp1200/design.json"
 build = "build/fcp1200"
 
 [files]
@@ -24,10 +24,10 @@ layers = ["M8", "V8", "M9"]
 # period, and a grant in the cycle of the packer's credit check
 [[extra_bench]]
 top = "fcp_tb"
-files = ["build/fcp_eco1/src/tb/fcp_tb_pkg.sv", "build/fcp_eco1/src/tb/fcp_tb_scoreboard.sv",
-         "build/fcp_eco1/src/tb/fcp_tb_partner.sv", "build/fcp_eco1/src/tb/fcp_tb_transmitter.sv",
-         "build/fcp_eco1/src/tb/fcp_tb_xbar.sv", "build/fcp_eco1/src/tb/fcp_tb_regs.sv",
-         "build/fcp_eco1/src/tb/fcp_tb_checkers.sv", "build/fcp_eco1/src/tb/fcp_tb.sv"]
+files = ["build/fcp1200/src/tb/fcp_tb_pkg.sv", "build/fcp1200/src/tb/fcp_tb_scoreboard.sv",
+         "build/fcp1200/src/tb/fcp_tb_partner.sv", "build/fcp1200/src/tb/fcp_tb_transmitter.sv",
+         "build/fcp1200/src/tb/fcp_tb_xbar.sv", "build/fcp1200/src/tb/fcp_tb_regs.sv",
+         "build/fcp1200/src/tb/fcp_tb_checkers.sv", "build/fcp1200/src/tb/fcp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=adjacent_bb_scs +core_ps=1250", "+test=adjacent_link_reset +core_ps=1250",
             "+test=adjacent_first_beats +core_ps=2500", "+test=grant_race"]
