@@ -53,7 +53,7 @@ grade-synth:
 
 grade-place-global:
 	$(call stage,place_global,$(BUILD)/2_3_scan_swap.odb $(FLOW_COMMON) flow/grade.tcl flow/fcp1200/place_global.tcl \
-	  flow/fcp1200/pins.tcl flow/fcp1200/link_stage.tcl flow/fcp1200/spares.tcl flow/scan_stitch.tcl \
+	  flow/fcp1200/pins.tcl flow/fcp1200/link_stage.tcl flow/fcp1200/spares.tcl flow/fcp1200/scan_stitch.tcl \
 	  flow/fcp1200/release12_places.txt,\
 	  $(BUILD)/$(GLOBAL).odb $(BUILD)/scan_chains.txt,$(LAYOUT) flow/fcp1200/place_global.tcl)
 
@@ -145,7 +145,7 @@ grade-check-flow:
 check-flow-spares-fails: DOCTORED_FLOW := build/checks/flow_spares
 check-flow-spares-fails:
 	@rm -rf $(DOCTORED_FLOW) && mkdir -p $(DOCTORED_FLOW)
-	awk 'NR == 1 { $$5 += 1 } { print } END { print "  u_credit_mgr.granted[0]$$_SDFF_PP0_/CLK" }' \
+	awk 'NR == 1 { $$4 += 1 } { print } END { print "  u_credit_mgr.granted[0]$$_SDFF_PP0_/CLK" }' \
 	  $(GRADE_BUILD)/check_$(GLOBAL)_func64.txt > $(DOCTORED_FLOW)/check_$(GLOBAL)_func64.txt
 	@python3 scripts/check_flow_spares.py --def $(GRADE_BUILD)/$(GLOBAL).def --stage $(GRADE_BUILD)/$(GLOBAL) \
 	  --modes func64 --report-folder $(DOCTORED_FLOW) > $(DOCTORED_FLOW)/check.log 2>&1; status=$$?; \

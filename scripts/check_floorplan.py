@@ -357,7 +357,13 @@ def check_scan(checker, settings, design, chains_path, flops_path):
     scan_flops = {name.replace("\\", "") for name, (master, where) in design["components"].items()
                   if master.startswith("SDFH")}
     stitched = set(members)
+
+    # Spare flops stand on no chain, and every other scan flop on exactly one
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     checker.expect(scan_flops == stitched, f"every scan flop on one chain ({len(scan_flops)} flops, {len(stitched)} stitched)")
+    if spare_flops:
+        checker.expect(not spare_flops & stitched, f"{len(spare_flops)} spare flops off the chains")
     held = [name for name in stitched if re.match(r"u_rate_mux\.|u_rst_", name)]
     checker.expect(not held, "rate mux and reset synchronizer flops off the chains")
 

@@ -16,7 +16,7 @@ source flow/fcp1200/link_stage.tcl
 global_placement -density $place_density
 save_stage 3_1_place_first
 
-source flow/scan_stitch.tcl
+source flow/fcp1200/scan_stitch.tcl
 save_stage 3_2_scan_stitch
 
 # Place again for timing, with the chains in
