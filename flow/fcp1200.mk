@@ -53,8 +53,8 @@ grade-synth:
 
 grade-place-global:
 	$(call stage,place_global,$(BUILD)/2_3_scan_swap.odb $(FLOW_COMMON) flow/grade.tcl flow/fcp1200/place_global.tcl \
-	  flow/fcp1200/pins.tcl flow/fcp1200/link_stage.tcl flow/fcp1200/spares.tcl flow/fcp1200/scan_stitch.tcl \
-	  flow/fcp1200/release12_places.txt,\
+	  flow/fcp1200/pins.tcl flow/fcp1200/link_stage.tcl flow/fcp1200/spares.tcl flow/fcp1200/spare_groups.tcl \
+	  flow/fcp1200/scan_stitch.tcl flow/fcp1200/release12_places.txt,\
 	  $(BUILD)/$(GLOBAL).odb $(BUILD)/scan_chains.txt,$(LAYOUT) flow/fcp1200/place_global.tcl)
 
 grade-place:
@@ -69,7 +69,8 @@ fcp1200-layout: fcp1200-place
 	$(GRADE_MAKE) -o cts eco
 
 grade-cts:
-	$(call stage,cts,$(BUILD)/$(PLACED).odb $(BACKEND_COMMON) flow/fcp1200/cts.tcl,$(BUILD)/4_1_cts.odb,\
+	$(call stage,cts,$(BUILD)/$(PLACED).odb $(BACKEND_COMMON) flow/fcp1200/cts.tcl flow/fcp1200/spares_fill.tcl \
+	  flow/fcp1200/spare_groups.tcl,$(BUILD)/4_1_cts.odb,\
 	  $(BACKEND) flow/fcp1200/cts.tcl)
 
 # GDS, hand-off views, picture and duty cycle of the grade's final layout

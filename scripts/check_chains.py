@@ -112,8 +112,10 @@ def main():
                 raise CheckError(f"the netlist has no clock root {name}")
         tracer = ClockTracer(instances, assigns, directions)
 
-        # Every scan flop of the netlist must be on exactly one chain
+        # Every scan flop of the netlist must be on exactly one chain, and every spare flop on none
         scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
+        spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+        scan_flops -= spare_flops
         listed = {}
         failures = 0
         for chain in chains:
@@ -122,6 +124,8 @@ def main():
         twice = sorted(name for name, count in listed.items() if count > 1)
         missing = sorted(set(listed) - scan_flops)
         unstitched = sorted(scan_flops - set(listed))
+        if spare_flops:
+            say(f"{len(spare_flops)} spare flops, which stand on no chain")
         for what, names in (("on two chains", twice), ("listed but not a scan flop of the netlist", missing),
                             ("scan flops on no chain", unstitched)):
             if names:

@@ -632,6 +632,9 @@ report_stage $build_dir/4_1_cts_before_repair.txt
 repair_timing -setup
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin 5 -hold_missed_only
+
+# Add spare groups where the trees and repair put cells beyond reach of one
+source flow/fcp1200/spares_fill.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement
