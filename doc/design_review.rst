@@ -330,3 +330,162 @@ last mutant survivor, found the case below. It holds in release 1.1 too.
        loaded only once the packer holds a cell, and is left for a later ECO.
      - ``make prove-room`` (with the software rule), ``make prove-room-edge`` (fails without it). No bench run
        reaches the case.
+
+1,200 MHz grade
+---------------
+
+Review of the grade's plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of the 1,200 MHz grade (its sections of the physical design page and the specification) and its locked
+limits (``signoff/fcp1200.limits.toml``) were reviewed before layout, once and independently of their writing,
+against the requirements and release 1.2's documents, RTL and run records, by working concrete cases through the
+grade's budgets, clock targets, spare cells and retiming fallback. The review found the four faults in the table
+and none in the limits. The plan now carries each fix, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The BB_SCs recovery registers kept 40.2 ps on release 1.2's flow extraction, behind the read gap's OR
+       gate. At 833.33 ps every core path loses 104.6 ps (107.85 ps of period less 3.24 ps of uncertainty), so
+       they fall to -64.4 ps, below the credit loop's -53.2 ps, while the plan named only the credit loop. A
+       retiming fallback held only to the locked bench could add a cycle under the read gap, the credit take,
+       the pipeline model (CX11, CX12) and the room proof without any run noticing.
+     - serious
+     - The physical design page derives the recovery path beside the credit loop and names it the worst class.
+       The first lever places the frame FIFO's read side and the marker decode beside the credit manager. A
+       retiming patch, if one is made, reruns ``make model``, the room proof and the ECO runs before layout.
+     - ``make fcp1200-classes`` (setup slack by class at placement and on the final layout,
+       ``runs/fcp1200_layout.rst``); the pipeline model, ``make prove-room`` and ``make eco-runs`` on a
+       retiming patch, of which none has been made
+   * - G2
+     - The new trees were held only to 350 ps within 12.5 ps, 420 ps within 35.3 ps and a 5 ps duty-cycle
+       budget. A link tree 30 ps early misses hold at the adjacent PCS, which has 0 ps minimum delay outside, by
+       about 22 ps. A new rate mux placement with 3 ps of ``lnk64_clk`` distortion leaves 1,169.1 ps at the link
+       root against the 1,170 ps floor, because the chip keeps 4.4 ps.
+     - serious
+     - The link tree keeps the base grade's limit of 8 ps early and the 2 ps ``lnk64_clk`` share. The link
+       input stage, rate mux and link test mux keep release 1.2's cells and places. The chip balances to the
+       grade's own measured means (integration notes).
+     - ``make check-clocks-1200`` (core 350 ps within 12.5 ps, link 420 ps from 8 ps early to 35.3 ps late,
+       distortion 2 ps for ``lnk64_clk`` and 5 ps for ``lnk32_clk``) and ``make check-link-stage`` on the
+       grade's layout, each with its ``-fails`` target; the rate switch on the grade's netlist
+       (``make checks-fcp1200``); sign-off hold at the link ports
+   * - G3
+     - RVT-only spares up to 25 um away cannot mend the cones that this grade closes by threshold. In ECO 1 one
+       OR gate cost the recovery registers 34 ps, and here they start at -64.4 ps, so a metal-only fix there
+       would miss timing by design.
+     - moderate
+     - Groups with LVT and SLVT gates stand within about 10 um of the credit manager, the frame FIFO's read side
+       and marker decode, and the forwarder. RVT groups stand within about 25 um elsewhere.
+     - ``scripts/check_spares.py`` on the grade's layout (``make check-spares``), seen refusing a layout without
+       one group (``make check-spares-fails``)
+   * - G4
+     - The SRAM read row took a 218 ps access and a 4:1 select ahead of the pair register. With the 10% derate
+       the access is 239.8 ps, the select there is 2:1, and the early SRAM clock that helps the reads costs the
+       bank inputs as much, for which the plan had no row.
+     - low
+     - The read row is 833 - 25 - 240 = 568 ps plus the early launch, and a new row gives the bank inputs 667 to
+       698 ps.
+     - ``make fcp1200-classes`` (pair registers and bank inputs at placement and on the final layout,
+       ``runs/fcp1200_layout.rst``), as estimates on the typical-only SRAM view
+
+Findings of the grade's own runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench found one fault of release 1.2's function as soon as it ran at the grade's clock. It is
+fixed in the grade by a patch of its own, which was reviewed before the grade's layout (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G5
+     - At 833.33 ps the ``workload`` run of the locked testbench sees ``xbar_valid`` low for 4 of 172 core cycles
+       while a stored backlog waits (``bench_xbar_words_per_core_cycle`` 0.9767). The round robin keeps the
+       backlog lanes in step, so at the end of the backlog every lane's last unit is the same one-beat cell word
+       in bank 2, and consecutive reads use the same pair. One packer write to bank 2 then takes a read slot, the
+       two-word read-ahead buffer runs dry, and the serializer's start wait costs a second cycle. At 941.18 ps
+       the locked testbench releases the backlog at a phase that misses it, but a copy of the testbench that
+       delays the release shows the same gap in release 1.2 for 19 of 77 delays.
+     - serious
+     - The grade's patch ``eco/fcp1200_rtl.patch`` lets the read-ahead buffer hold three words but never more
+       than four beats, so a word stays in reserve behind one-beat frame ends. With two-beat words only, its
+       rules are release 1.2's. Release 1.2 is not changed: the fix needs 277 flip-flops, which no metal-only
+       change can add, and it stays listed for a later ECO of the base grade.
+     - ``workload`` of the locked testbench at 833.33 ps, failing on release 1.2's RTL and passing with the patch
+       (``runs/fcp1200_read_ahead.rst``); every run of the locked testbench and the ECO's four runs at 833.33 and
+       941.18 ps
+
+Review of the grade's scripts, patch and first placed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's section of the physical design page, its scripts and constraints, the read-ahead patch and the first
+placed timing of the patched RTL were reviewed before the adopted layout was routed, by a reviewer who had no part
+in any of them. The review proved the patch's buffer invariants by k-induction (counts and pointers at wrap, at
+most three words and four beats, no pair register overwritten while its word waits), ran the locked testbench and
+a random order, loss and hold test on it, compared the drop-in abstract of two grade layouts with release 1.2's
+(pins, die, SRAM places, M8, V8 and M9, the hand-off LEF) and found it equal, and recomputed the plan's budgets.
+It found the four faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G6
+     - The specification, the interface page and the integration notes said that the grade behaves as release 1.2
+       cycle for cycle. With the patch, reads run further ahead: at 941.18 ps the ``xbar_stress`` run offers a beat
+       of lane 0 at core cycle 3392 where release 1.2 offers lane 5's first beat, and ``workload`` raises
+       ``lnk_rdy_req`` for lane 4 one link cycle earlier at link cycle 3696.
+     - moderate
+     - The three pages now say that every rule and bound holds for both grades and that lane interleaving and the
+       cycle of a credit request can differ by a few cycles. The specification's data flow describes the deeper
+       buffer.
+     - the pages; the locked testbench at both clocks (``runs/fcp1200_read_ahead.rst``)
+   * - G7
+     - The patched buffer reads ``ahead_info`` and ``ahead_data`` with a two-bit pointer into three entries, so
+       the equivalence job of the grade finds reads past the end of an array and compares with an unknown value
+       of the reference free to match anything (``golden_x: dont_care``), where release 1.2 is proved with the
+       strict setting.
+     - moderate
+     - Not fixed in release 2.0: the fix (an explicit three-way select, or one-hot pointers) changes the RTL, which
+       would take the grade through synthesis, layout and sign-off again. The pointer never reaches 3 (proved by the
+       review's induction), the sign-off command's own equivalence and RTL checks pass, and the item stands in
+       the pending list for the grade's next release.
+     - ``make fcp1200-ci`` (equivalence at global placement, with the reads it lets off printed); pending row
+       ``fcp1200-equivalence-strict``
+   * - G8
+     - The interface page promised that ``xbar_valid`` falls only when no lane has a unit ready, for both grades.
+       Release 1.2 breaks it at 19 of 77 release times of a backlog in 250 ps steps (G5), so a chip testbench
+       written from the page would fail against it.
+     - moderate
+     - The interface page and the README state release 1.2's exception with its figure, and the pending list
+       keeps it open until an ECO of the base grade takes the deeper buffer.
+     - pending row ``fcp_eco1-read-ahead``; ``runs/fcp1200_read_ahead.rst``
+   * - G9
+     - The bank input row assumes an SRAM clock 60 to 91 ps ahead of the core mean. On the grade's final extraction
+       the SRAM clocks lead by 58 to 113 ps (core mean 353.1 ps, SRAMs 239.8 to 294.9 ps), because the SRAM branches
+       came earlier from estimate to extraction than the tree did. That leaves the bank inputs about 645 to 700 ps.
+     - low
+     - The physical design page gives the measured lead and the narrower row. The worst bank input path still
+       meets setup with +67.7 ps. The SRAM aim is kept, because a later SRAM clock would take hold margin from
+       the SRAM inputs.
+     - ``make fcp1200-classes`` (bank inputs on the final layout, ``runs/fcp1200_layout.rst``), as estimates on
+       the typical-only SRAM view

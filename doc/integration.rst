@@ -339,3 +339,79 @@ at that port, mode and corner. Each mode's hand-off constraints must give the sa
 statements, port delay values aside, and the same slack at every port within 0.01 ps, timed with pessimism
 removal off. ``make check-views-fails`` runs the same check on an abstract with one pin moved and on
 constraints with one budget 25 ps longer, and passes only when both are refused.
+
+The 1,200 MHz grade
+-------------------
+
+The block is also built for chips whose crossbar runs at 1,200 MHz. That grade is release 1.2's design with
+``core_clk`` at 833.33 ps, synthesized and laid out again for that clock, with a deeper read-ahead buffer in
+its crossbar output (*Satinwood-FCP interface*, Speed grades). Every port, register and procedure on this page
+applies to it, and every bound of the interface page holds. Lane interleaving at the crossbar and the cycle of a
+credit request can differ by a few cycles from release 1.2's. Times counted in core cycles are shorter, and the
+figures that rest on the core clock or on the layout change as this section says. Release 1.2 stays the
+1,062.5 MHz grade, and release 2.0 is the first release of the 1,200 MHz grade.
+
+What stays
+~~~~~~~~~~
+
+The grade keeps release 1.2's abstract, so you can swap one grade for the other without touching your floorplan.
+The outline of 277.40 x 126.09 um, every signal pin with its layer, place and order, the keep-out obstruction on
+M1 to M5, and the ``VDD`` and ``VSS`` stripes on M9 are those of release 1.2. The port budgets of the Port
+budgets section are unchanged in picoseconds, with the same driving cell and loads: 470 ps outside at the
+crossbar, 40% of the link period at the link, 3,600 ps at the register port, and 4,000 ps for every timed port in
+shift and capture. The link clocks do not change, and the grade keeps release 1.2's link input stage, rate mux
+and link test mux cell for cell and place for place. The duty-cycle split at 425 MHz (2 ps for the block, 4.4 ps
+for you) and the rate switch therefore stand as described above, and so do the resets, the Link Reset and the
+power-on order.
+
+What you redo
+~~~~~~~~~~~~~
+
+The netlist, the placement and the clock trees are new, so nothing of release 1.2's timing carries over.
+
+- Read the grade's own Liberty views and parasitics for every mode and corner.
+- Take the grade's constraints, with ``core_clk`` at 833.33 ps and a setup uncertainty of 25.0 ps. The
+  asynchronous pins are bounded inside the block to one core period, now 833.33 ps.
+- Balance your trees to the grade's own mean arrivals at SS, which ``runs/fcp1200_signoff.rst`` gives for each
+  clock and mode. The plans stay 350 ps for ``core_clk`` and 420 ps for the link clock. The block holds its core
+  mean within 12.5 ps of the plan, half of the 25.0 ps uncertainty, so your tree and the jitter have the other
+  12.5 ps, where release 1.2 left you 14.1 ps. The link tree keeps release 1.2's limits of 35.3 ps late and 8 ps
+  early.
+- Generate the scan patterns again from the grade's netlist and its chain list,
+  ``build/fcp1200/scan_chains.txt``. The chains are stitched anew on the same ``scan_in`` and ``scan_out`` ports.
+- Budget your grid against the grade's static IR drop. The block's own drop stays within 3% per rail, with the
+  macros taken at 6.78 mW per 256x256 bank, 1.70 mW per 256x32 macro and 1.13 mW for the 64x28 macro (the base
+  grade's powers scaled to 1,200 MHz). The measured drop is in ``runs/fcp1200_signoff.rst``.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers carry spare cells, so that a later functional fix can be made in metal only. They stand
+in groups of about ten over the standard-cell area, so that every logic cell has a group within 25 um along x
+plus y. Around the credit manager, the frame FIFO's read side and marker decode, and the forwarder, groups that
+also hold LVT and SLVT gates stand within 10 um of every register, because a metal fix can change no threshold
+and these cones are closed by threshold.
+
+========= ===============================================================================================
+Group     Cells
+========= ===============================================================================================
+RVT       2 ``SDFHx1_ASAP7_75t_R``, 2 ``NAND2x1_ASAP7_75t_R``, 2 ``NOR2x1_ASAP7_75t_R``,
+          ``AOI22x1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+Fast      ``SDFHx1_ASAP7_75t_R``, then ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``BUFx2`` in LVT (``_L``), and
+          ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``INVx2`` and ``BUFx2`` in SLVT (``_SL``)
+========= ===============================================================================================
+
+Every spare is named ``spare_g<group>_<kind>_<n>``, for example ``spare_g<group>_nand2_lvt_0``. Its inputs are
+tied low through its group's own tie cell, ``spare_g<group>_tie`` (``TIELOx1_ASAP7_75t_R``), on the net
+``spare_g<group>_tie_net``, and its outputs are open. The spares are on no scan chain and in no clock tree, and
+they are in the netlist, the DEF and the GDS like every other cell. The spare flip-flops' clock pins are tied
+low, so your timer lists them as unclocked register pins (142 in release 2.0) and nothing else of the block
+should appear in that list. The block's own stage check passes a layout whose only unclocked pins are those.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+``make signoff-1200`` builds the grade from release 1.2's sources to its final layout in ``build/fcp1200``,
+writes its hand-off views into ``build/fcp1200/views``, runs the sign-off command on ``signoff/fcp1200.toml`` and
+then the project's checks on the grade's layout. The views are the files of the Hand-off views table, with the
+same names. The grade's sign-off run and its figures are recorded in ``runs/fcp1200_signoff.rst``.

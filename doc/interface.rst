@@ -57,7 +57,7 @@ Port                        Dir   Clock                Meaning
 ``reg_wdata[31:0]``         in    mgmt                 Write data
 ``reg_ack``                 out   mgmt                 One-cycle pulse: the access is complete
 ``reg_rdata[31:0]``         out   mgmt                 Read data, valid while ``reg_ack`` is 1
-``core_clk``                in    clock                1,062.5 MHz core clock
+``core_clk``                in    clock                Core clock, 1,062.5 or 1,200 MHz by speed grade
 ``mgmt_clk``                in    clock                125 MHz management clock
 ``scan_clk``                in    clock                100 MHz scan clock
 ``rst_core_n``              in    asynchronous         Core domain reset, active low
@@ -71,6 +71,26 @@ Port                        Dir   Clock                Meaning
 
 "Link" is the link clock, which is ``lnk64_clk`` while ``lnk_rate_sel`` is 0 and ``lnk32_clk`` while it is 1.
 In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+Speed grades
+------------
+
+The block comes in two speed grades that differ in the period of ``core_clk`` and in the depth of the crossbar
+output's read-ahead buffer. Every port, register, encoding and bound on this page holds for both grades. The
+1,200 MHz grade's read-ahead buffer holds three bank words but never more than four beats, where the 1,062.5 MHz
+grade's holds two words, so its reads can run further ahead: the order in which lanes interleave at the crossbar,
+and the cycle in which a freed buffer's credit request is offered, can differ by a few cycles from the 1,062.5 MHz
+grade's, always within the rules of this page. Times that are counted in core cycles are shorter in the 1,200 MHz
+grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that involve the core clock
+come to the times below at 64GFC (a link cycle of 2,352.9 ps).
+
+=============================== ================= ============================= =============================
+Bound                           Cycles            1,062.5 MHz (941.18 ps)       1,200 MHz (833.33 ps)
+=============================== ================= ============================= =============================
+Cut-through SOF to first beat   5 link + 12 core  11.76 + 11.29 = 23.1 ns       11.76 + 10.0 = 21.8 ns
+Freed buffer to ``lnk_rdy_req`` 4 core + 4 link   3.76 + 9.41 = 13.2 ns         3.33 + 9.41 = 12.7 ns
+Free list load after core reset 256 core          240.9 ns                      213.3 ns
+=============================== ================= ============================= =============================
 
 Link receive
 ------------
@@ -247,6 +267,12 @@ The beats of one lane come in order, frame by frame. Beats of different lanes in
 each unit among lanes that have the unit's words stored and ``xbar_lane_ready`` at 1. A lane in store-and-forward
 mode is offered only once its frame is complete. A lane in cut-through mode is offered as soon as its next unit
 is stored. ``xbar_valid`` falls only when no lane has a unit ready.
+
+The 1,062.5 MHz grade (release 1.2) breaks that last rule in one case. When a stored backlog of several lanes
+ends while full-size frames are being written, every lane's last unit can be a one-beat word in the same bank,
+and the two-word read-ahead buffer can run dry. ``xbar_valid`` is then low for up to 4 of 172 core cycles of the
+backlog, at 19 of 77 release times of the backlog in 250 ps steps. No beat is lost, repeated or reordered. The
+1,200 MHz grade keeps the rule in every case tried.
 
 ``xbar_lane_ready[i]`` stops the choice of lane i from the cycle after it is sampled 0. Beats of lane i already
 chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is

@@ -234,3 +234,252 @@ endpoints met sign-off, and requires 5 ps of hold on each new register's data an
 again every net that a new or changed cell touches, fills the rows and extracts the result. The sign-off
 configuration ``signoff/fcp_eco1.toml`` holds the result to the release 1.1 layout in its frozen table, and bounds
 the cells added and removed and the nets routed again from the patch's own size.
+
+The 1,200 MHz grade
+-------------------
+
+The block has a second speed grade, with ``core_clk`` at 833.33 ps (1,200 MHz). It is release 1.2's design laid
+out anew: the frozen RTL with the patches in ``eco/``, synthesized for the faster clock and placed and routed
+again in ``build/fcp1200``. One further patch, ``eco/fcp1200_rtl.patch``, gives the crossbar output a read-ahead
+buffer of three words and four beats, because release 1.2's two-word buffer ran dry at the grade's clock (design
+review G5, the specification's Data flow). The link, management and scan clocks, the four modes, the port
+budgets and every other target are those of release 1.2. The grade's constraints are in
+``constraints/fcp1200``, under the base grade's file names, and its sign-off configuration
+``signoff/fcp1200.toml`` includes its own locked limits, ``signoff/fcp1200.limits.toml``.
+
+Budgets at 833.33 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the base grade are derived again below for the shorter period, by the same method. The SRAM rows
+rest on the macros' typical-only view with its 10% derate, so they are estimates.
+
+=================================== ================================== ==================================
+Item                                1,062.5 MHz (release 1.2)          1,200 MHz
+=================================== ================================== ==================================
+``core_clk`` period                 941.18 ps                          833.33 ps
+Setup uncertainty, 3%               28.2 ps                            25.0 ps
+Crossing bound, one core period     941 ps                             833 ps
+Crossbar port, left inside          941 - 470 - 28 = 443 ps            833 - 470 - 25 = 338 ps
+SRAM read to the pair register      941 - 28 - 240 = 673 ps, plus      833 - 25 - 240 = 568 ps, plus
+                                    the 60 to 91 ps lead               the 60 to 91 ps lead
+Bank inputs                         941 - 28 - 50 - (60 to 91) =       833 - 25 - 50 - (60 to 91) =
+                                    772 to 803 ps                      667 to 698 ps
+Core insertion tolerance            14.1 ps                            12.5 ps
+Link insertion tolerance            8 ps early, 35.3 ps late           8 ps early, 35.3 ps late
+Link duty-cycle distortion          2 ps ``lnk64_clk``, 5 ps           2 ps ``lnk64_clk``, 5 ps
+                                    ``lnk32_clk``                      ``lnk32_clk``
+Macro power for static IR drop      6, 1.5 and 1 mW                    6.78, 1.70 and 1.13 mW
+Cut-through bound at 64GFC          11.76 + 11.29 = 23.1 ns            11.76 + 10.0 = 21.8 ns
+=================================== ================================== ==================================
+
+The crossbar's 470 ps outside does not change, so the block keeps 338 ps of the period where release 1.2 kept
+443 ps. The output registers and the ``xbar_ready`` register must then stand within about 15 um of their pins,
+and ``xbar_ready`` must reach the output register through one or two gates.
+
+The SRAMs' read access is 218 ps in their view, 239.8 ps with the derate. What is left carries the read data
+through the 2:1 pair select and the channel's wires to the pair register, and the SRAM clock adds its lead over
+the registers. The clock tree stage hangs the SRAM clock pins 70 ps ahead of the core mean, and on the base
+grade's layout they arrive 60 to 91 ps ahead (260.8 to 291.8 ps against 351.9 ps at SS, integration notes).
+The same lead is lost on the paths into the SRAMs, so the address, enables and write data have the period less
+the uncertainty, the SRAMs' 50 ps setup time and the lead. On the grade's final extraction the SRAM clocks lead
+the core mean by 58 to 113 ps, because the SRAM branches came earlier from the tree stage's estimate to the
+extraction than the tree itself did, which narrows the bank input row to about 645 to 700 ps. The worst bank
+input path still meets setup with 67.7 ps to spare (``runs/fcp1200_layout.rst``).
+
+Every path inside the core domain loses 104.6 ps against release 1.2: the period is 107.85 ps shorter
+(941.18 - 833.33 ps), and the setup uncertainty is 3.24 ps smaller (28.24 - 25.00 ps). Taken on release 1.2's
+cells and places, with the setup slack of its flow extraction (``runs/eco1_layout.rst``), the classes that decide
+the grade would stand as below.
+
+=========================================== ================= =================
+Class                                       Release 1.2       At 833.33 ps
+=========================================== ================= =================
+BB_SCs recovery registers                   +40.2 ps          -64.4 ps
+Credit loop                                 +51.4 ps          -53.2 ps
+Worst path of the layout                    +21.7 ps          -82.9 ps
+=========================================== ================= =================
+
+The recovery path runs from the frame FIFO's read side through the read gap's OR gate and the marker decode to
+the credit manager's recovery registers. That OR gate cost it 34 ps in release 1.2, and it is now the worst named
+class, ahead of the credit loop (the per-lane counts, eligibility and the lane arbiter), which the specification
+keeps single-cycle. Neither can be met on release 1.2's netlist, which is why the grade is synthesized again for
+its own clock and placed anew.
+
+The core tree keeps its 350 ps plan, and its tolerance is half of the new setup uncertainty, by the argument of
+Insertion tolerance above. The link clocks, the adjacent PCS and the link input stage do not change, so the link
+tree keeps the base grade's 420 ps and its limits. It may come late by 35.3 ps, and early by no more than the
+8 ps hold uncertainty, because the PCS has 0 ps minimum delay outside. A tree 30 ps early would miss hold there
+by about 22 ps. The duty-cycle shares are unchanged as well, and the chip keeps its 4.4 ps at 425 MHz. A stage
+with 3 ps of distortion would leave 1,176.5 - 4.4 - 3 = 1,169.1 ps at the root, under the 1.17 ns floor, so the
+grade keeps release 1.2's link clock stage, on which the 2 ps share was measured (see below).
+
+The macro powers for the static IR drop scale with the core clock, by 1,200 / 1,062.5 = 1.129, and are rounded
+up. The drop stays limited to 3% per rail. The cut-through bound counts 5 link cycles of 2,352.9 ps and 12 core
+cycles, so only its core part shrinks.
+
+What is kept and what is new
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.2's abstract, so that the chip can take either grade without touching its floorplan:
+the outline, the keep-out, the places and orientations of the seven SRAMs, the signal pins with their layers,
+places and order, and the M8/M9 mesh with its supply pins on M9. The sign-off configuration holds it there with
+a frozen table that starts from release 1.2's final DEF and keeps the ports, the pins, their order, the outline
+and the layers M8, V8 and M9. The netlist, the placement and the clock trees are new.
+
+================== =============================================== ===========================================
+Stage              Scripts                                         Against the base grade
+================== =============================================== ===========================================
+Synthesis          the base grade's synthesis                      RVT and LVT only, ``func64`` at 833.33 ps
+Floorplan, power   ``flow/floorplan.tcl``, ``pdn.tcl``,            the same scripts and settings
+grid, scan swap    ``scan_swap.tcl``
+Global placement   ``flow/fcp1200/place_global.tcl``,              release 1.2's pins and link clock stage
+                   ``scan_stitch.tcl``, ``spares.tcl``             put back first, first synchronizer stages
+                                                                   found through inverters, spare cells added
+                                                                   after the timing-driven pass
+Placement repair   ``flow/fcp1200/place_detail.tcl``               setup repaired with RVT and LVT, then
+                                                                   with SLVT
+Clock trees        ``flow/fcp1200/cts.tcl``,                       LVT tree buffers, aims 20 ps above plan,
+                   ``spares_fill.tcl``                             root buffer trimmed by its cell, SRAM trunk
+                                                                   ahead of the root buffer, spare groups for
+                                                                   cells beyond reach
+Routing to timing  ``flow/route.tcl``, ``finish.tcl``,             the same scripts, with the grade's
+ECO                ``eco.tcl``                                     constraints
+================== =============================================== ===========================================
+
+Each layout stage of the grade runs inside ``flow/grade.tcl``, which has the stage read the grade's file
+wherever it reads a mode's constraints from ``constraints/`` and the grade has a file of the same name. The base
+grade's scripts and constraints therefore stay as they are. The grade's files differ from the base grade's only
+in the core clock's period and setup uncertainty and in the crossing bound. The port budgets come from the same
+``constraints/fcp_ports.sdc``.
+
+The outline is fixed in rows and sites in ``flow/settings.tcl``, so the new netlist lands in the same outline,
+SRAM places and grid. The pins are another matter, because the pin placer follows the netlist. Before its first
+pass, global placement therefore puts every signal pin back where release 1.2 has it, on the same layer and with
+the same shape, and gives the rate mux and the link test mux release 1.2's cells, places and orientations, fixed
+in place. Both come from ``flow/fcp1200/release12_places.txt``, a table that ``scripts/release_places.py``
+generates from release 1.2's final DEF. The grade's checks generate it again from that DEF and fail when the
+committed table differs.
+
+Synthesis maps to RVT and LVT cells only, so that SLVT enters through layout repair and only where it is needed.
+Placement repair mends setup first with SLVT barred, then lets SLVT in for the ends that still miss. SLVT stays
+at most 32% of the cells (release 1.2 has 2.93%). Synthesized for its own clock, the grade met every class with
+margin at placement, so no lever beyond timing-driven placement and the two repair passes was needed
+(``runs/fcp1200_layout.rst``). Had a class still missed, the levers would have been taken in this order, each
+tried and recorded before the next:
+
+1. Placement: the frame FIFO's read side and the marker decode beside the credit manager, the credit manager
+   and the arbiter around the centre column, the pair select in the channels, and timing-driven placement with
+   the credit loop's nets weighted.
+2. LVT, then SLVT, on the failing cones only.
+3. Sizing and buffering.
+4. Skew, within the 80 ps budget.
+
+A retiming change comes only after all four. It would be a further patch applied after ``eco/rtl.patch``, leave
+the frozen sources alone and keep the locked testbench passing unchanged, and the base grade never takes it. It
+changes the cycle counts on which the frame FIFO read gap, the credit take, the pipeline model and the packer's
+room proof rest, so ``make model``, the room proof and the ECO runs must be run again on it, and it is reviewed,
+before layout. No such patch has been made. The grade's one RTL patch, the read-ahead buffer, adds no cycle
+anywhere and touches none of the modules that those rest on (design review G5).
+
+``make fcp1200-classes`` reports the worst setup path of each class in ``func64`` at SS, with its depth and
+ends, at placement and on the final layout: the recovery registers, the credit loop, the pair registers, the bank
+inputs, and the crossbar inputs and outputs. The grade's figures by class at both stages, and the side-by-side
+table of the two grades, are in ``runs/fcp1200_layout.rst``.
+
+Clock trees
+~~~~~~~~~~~
+
+The grade builds its trees with ``flow/fcp1200/cts.tcl``, the base grade's script with four changes. Built of
+RVT buffers as in the base grade, the core tree came to 388 ps at SS on a trial placement of the grade, 38 ps
+over its plan before any root buffer, so the tree buffers are LVT. The base grade's extraction put both trees 20
+to 22 ps earlier than the placement's wire estimate on which the root buffers are added (``runs/core_insertion.rst``),
+so the grade aims at 370 and 440 ps on that estimate for its plans of 350 and 420 ps. A root buffer moves the mean
+by about 30 ps, more than twice the core tree's 12.5 ps tolerance, so once the count is set the buffer next to
+the test mux takes whichever buffer or hold cell, RVT or LVT, brings the mean nearest its aim, or one more such
+buffer is added where that comes nearer. Behind the root buffer, as in the base grade, the SRAMs' trunk left
+their clocks 35 to 65 ps later than the planned 70 ps lead over the registers with the faster tree, so the trunk
+takes its clock from the net ahead of the root buffer, and the core tree is trimmed once more for the trunk's
+load. The trees are checked at SS on the flow's and the sign-off's arrivals against the targets of
+``make check-clocks-1200``.
+
+Hold
+~~~~
+
+Fast cells make hold at FF harder, so the grade repairs hold as the base grade does, with the same scripts and
+margins. Repair runs at the clock tree stage, on the global routes and in the timing ECO, in all four modes at SS
+and FF, and pads only the ends that miss the 5 ps margin kept for the extraction. It may use the kit's hold
+cells (HB1xp67 to HB4xp67). Detailed routing is not started while the global routes leave setup more than 10 ps
+or hold more than 2 ps negative. The grade's hold buffers, cells and SLVT share are recorded in
+``runs/fcp1200_layout.rst``, beside release 1.2's.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers carry spare cells, so that a later functional fix can be made in metal only. A metal-only
+fix can change no threshold, size or place, and the cones that this grade closes by threshold would be out of
+reach of RVT cells 25 um away. In ECO 1 a single OR gate cost the recovery registers 34 ps. The spares therefore
+come in two kinds of group, each with its own tie cell.
+
+========= =================================================================== =============================
+Group     Cells                                                               Distance
+========= =================================================================== =============================
+RVT       2 scan flip-flops, 2 NAND2, 2 NOR2, an AOI22, an inverter and a     every logic cell within
+          buffer, all RVT                                                     25 um of a group
+Fast      a scan flip-flop (RVT), NAND2, NOR2, AOI22 and a buffer in LVT,     every register of the
+          and NAND2, NOR2, AOI22, an inverter and a buffer in SLVT            control cones within 10 um
+========= =================================================================== =============================
+
+The control cones are the credit manager with the marker decode, the frame FIFO's read side with the write
+pointer synchronizers into it, and the forwarder. Distances are taken along x plus y, to the nearest cell of a
+group other than its tie cell. The spares are meant to be about 1 to 2% of the cells.
+
+``flow/fcp1200/spares.tcl`` adds the groups after the timing-driven global placement, once the scan chains are
+stitched, and the legalization that follows moves them with the other cells. Every input is tied low through the
+group's tie cell and every output is left open, so the spares are on no scan chain and in no clock tree. The
+fast groups are placed first, because their reach is the shorter: one at the lattice point nearest to each cone
+register, then more wherever a register is still beyond reach. The RVT groups then stand on a lattice over the
+whole core, with more filled in where macros and the keep-out leave cells beyond reach. Each lattice takes
+alternate corners of a grid whose two steps add up to at most twice the reach, which covers every point of the
+core along x plus y with half the points of a full grid. The script aims at 9.5 and 24 um, to leave room for
+legalization and repair to move cells. Each cell takes the free sites nearest to its group's point. Every spare
+but the flip-flops is set dont_touch, so that repair leaves it alone. The flip-flops are left free, because the
+clock tree builder stops at a dont_touch flip-flop even when its clock pin is tied.
+
+Every spare is named ``spare_g<group>_<kind>_<n>``, and its group's tie cell ``spare_g<group>_tie`` drives the net
+``spare_g<group>_tie_net``. ``scripts/check_spares.py`` (``make check-spares``) reads a layout's DEF with the
+kit's LEF views. It counts the groups and their cells by master, checks that every spare input is tied by its own
+group's tie cell and reaches no other cell, clock net or port, and that every spare output is open, and measures
+both distances against their limits. ``make check-spares-fails`` takes out of one copy of the layout the fast
+group nearest to the cone register that is furthest from one, and out of another the group nearest to the
+furthest logic cell, and passes only when both copies are refused. The counts, the share and both largest
+distances on the grade's layout are recorded in ``runs/fcp1200_layout.rst``.
+
+Make targets
+~~~~~~~~~~~~
+
+=============================== ==================================================================================
+Target                          What it does
+=============================== ==================================================================================
+``make fcp1200-place``          release 1.2's patched sources, synthesis, floorplan, placement and timing of
+                                every mode, in ``build/fcp1200``
+``make fcp1200-ci``             the lock on the grade's configuration, then the flow through global placement
+                                with the constraint check, equivalence, ``signoff --early``, the floorplan check
+                                and the spare cells
+``make fcp1200-layout``         clock trees, routing, finish and the timing ECO
+``make fcp1200-classes``        setup slack by class at placement and on the final layout
+``make signoff-1200``           the grade's layout, GDS, views and picture, the sign-off command on
+                                ``fcp1200.toml``, then ``make checks-fcp1200``
+``make checks-fcp1200``         the project's checks on the grade's final layout: scan shift and capture,
+                                four-state reset, SLVT share, chains, the rate switch on the grade's netlist,
+                                ``check-clocks-1200``, ``check-link-stage``, ``check-spares`` and the places table
+``make check-clocks-1200``      insertion delay, skew and link duty cycle against the grade's targets, on the
+                                flow's and the sign-off run's arrivals
+``make check-link-stage``       masters, places, orientations and nets of the link input stage, the rate mux and
+                                the link test mux against release 1.2's final DEF
+=============================== ==================================================================================
+
+``make check-clocks-1200-fails``, ``make check-link-stage-fails`` and ``make check-spares-fails`` show each check
+refusing a doctored copy: a core tree 14 ps late (which the base grade's 14.1 ps would pass), a link tree 10 ps
+early, a 64GFC input NAND moved by one site, and a layout without one spare group. The grade's measured insertion
+delays, skew and duty-cycle distortion are in ``runs/fcp1200_layout.rst``, and its sign-off run, with its final
+slacks and the sign-off run's own clock arrivals, in ``runs/fcp1200_signoff.rst``.

@@ -34,6 +34,20 @@ decoder's synchronized copy of the 32GFC enable. It rises as soon as the pin cha
 the new clock runs, once the decoder has cut the frame that was open. A frame that the port starts after the
 fall is never taken for the frame in flight.
 
+The 1,200 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+The block is also built as a 1,200 MHz grade, in which ``core_clk`` has a period of 833.33 ps and every other
+clock is as in the table. The grade takes release 1.2's RTL (the frozen sources with the patches in ``eco/``) and
+one patch of its own, ``eco/fcp1200_rtl.patch``, which deepens the crossbar output's read-ahead buffer (see Data
+flow). No pipeline stage is added or moved, and every count of this page and the interface page holds for both
+grades. The deeper buffer lets reads run further ahead, so lanes can interleave at the crossbar, and freed cells
+come back, a few cycles earlier than in release 1.2. Times that are counted in core cycles shrink by the ratio of
+the periods, and the cut-through bound at 64GFC becomes 21.8 ns in place of 23.1 ns (interface page, Speed
+grades). Rules that rest on the ratio of the clocks keep more room. Two core cycles are now 1.67 ns against a link
+cycle of at least 2.34 ns (Frame FIFO read gap), and every crossing is bounded to the shorter core period. The
+grade's layout is described in the physical design page.
+
 Resets
 ------
 
@@ -77,9 +91,15 @@ pointer. For each bank word it chooses a lane round robin and reads the word int
 in the crossbar output, which serializes each bank word into two beats. A lane may be chosen in consecutive
 cycles, because a frame with an odd number of beats ends with a one-beat unit, and a strict two-cycle slot
 would then lose an output cycle. The descriptor carries the last beat's word count, so that a one-cell frame
-starts without a second, dependent read of the next-cell memory. A bank write has priority over a read in the same cycle, so a read can slip by a cycle. The read-ahead
-buffer hides that slip, because consecutive reads of a frame alternate between the bank pairs (banks 0 and 1,
-banks 2 and 3).
+starts without a second, dependent read of the next-cell memory. A bank write has priority over a read in the
+same cycle, so a read can slip by a cycle. The read-ahead buffer hides that slip, because consecutive reads of a
+frame alternate between the bank pairs (banks 0 and 1, banks 2 and 3).
+
+That holds within one frame but not at the end of a backlog of several lanes, where the round robin can leave
+every lane's last unit as a one-beat word in the same bank, so that consecutive reads use the same pair. A write
+to that bank then runs the two-word buffer dry (design review G5). The 1,200 MHz grade's buffer therefore holds
+three words but never more than four beats. The cap keeps the beats that can wait behind the output as they were,
+so the crossbar's lane ready allowance holds, and with two-beat words alone its rules are the two-word buffer's.
 
 Memories
 --------
