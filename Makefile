@@ -142,7 +142,7 @@ include flow/eco1.mk
 include flow/fcp1200.mk
 
 # Unit testbenches of the RTL units
-.PHONY: unit bench mutants coverage ci ci-base signoff signoff-1.1 checks-eco1 rate-switch
+.PHONY: unit bench mutants coverage ci ci-base signoff signoff-1.2 signoff-1.1 checks-eco1 rate-switch
 unit:
 	bash tests/unit/link/run.sh
 	bash tests/unit/datapath/run.sh
@@ -187,15 +187,19 @@ rate-switch: eco duty-cycle
 	$(MAKE) --no-print-directory check-rate-switch RATE_NETLIST=$(BUILD)/$(FINAL).v
 	@cat $(BUILD)/checks/rate_switch.txt $(BUILD)/checks/duty_cycle.txt
 
+# The sign-off of both grades: release 1.2 and the 1,200 MHz grade. The two chains share nothing but release
+# 1.2's final DEF, which the grade's sign-off compares with, so they may run side by side (make -j2 signoff).
+SIGNOFF_ARGS ?=
+signoff: signoff-1.2 signoff-1200
+
 # The whole sign-off of the ECO: the frozen layout chain from synthesis through its ECO stage, the functional
 # ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then
-# the project's checks on the ECO layout and the ECO's runs on both RTLs. The checks run even when sign-off fails, and the target fails when
-# either does. SIGNOFF_ARGS takes --record or --release.
-SIGNOFF_ARGS ?=
+# the project's checks on the ECO layout and the ECO's runs on both RTLs. The checks run even when sign-off
+# fails, and the target fails when either does. SIGNOFF_ARGS takes --record or --release.
 ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD) CHECKS_STAGE=$(ECO_FINAL) CHECKS_CHAINS=$(ECO_BUILD)/scan_chains.txt \
   RATE_NETLIST=$(ECO_BUILD)/$(ECO_FINAL).v SYNTH_NETLIST=$(ECO_BUILD)/1_synth.v \
   CLOCKS_SIGNOFF=build/signoff/fcp_eco1/report.json CHECKS_DESIGN=$(ECO_SOURCE)/design.json
-signoff: eco1
+signoff-1.2: eco1
 	$(ECO_MAKE) gds views-build picture duty-cycle
 	@status=0; \
 	signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \

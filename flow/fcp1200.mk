@@ -76,9 +76,11 @@ grade-cts:
 # GDS, hand-off views, picture and duty cycle of the grade's final layout
 GRADE_PICTURE := doc/layout_fcp1200.png
 fcp1200-views: fcp1200-layout
-	$(GRADE_MAKE) -o place -o eco gds views-build duty-cycle
-	$(call stage,picture_fcp1200,$(GRADE_BUILD)/$(FINAL).def flow/picture.tcl,$(GRADE_PICTURE),\
-	  FCP_PICTURE_DEF=$(GRADE_BUILD)/$(FINAL).def FCP_PICTURE=$(GRADE_PICTURE) QT_QPA_PLATFORM=offscreen \
+	$(GRADE_MAKE) -o place -o eco gds views-build duty-cycle grade-picture
+
+grade-picture:
+	$(call stage,picture,$(BUILD)/$(FINAL).def flow/picture.tcl,$(GRADE_PICTURE),\
+	  FCP_PICTURE_DEF=$(BUILD)/$(FINAL).def FCP_PICTURE=$(GRADE_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl)
 
 # Setup slack by path class at placement and on the final layout
@@ -108,7 +110,7 @@ checks-fcp1200:
 # The grade's sign-off: its layout, views and picture, the sign-off command on fcp1200.toml, then its checks.
 # The checks run even when sign-off fails, and the target fails when either does.
 .PHONY: signoff-1200
-signoff-1200: fcp1200-views
+signoff-1200: fcp1200-views eco1
 	@status=0; \
 	signoff run signoff/fcp1200.toml $(SIGNOFF_ARGS) --out build/signoff/fcp1200 || status=1; \
 	$(MAKE) --no-print-directory checks-fcp1200 || status=1; \
@@ -124,7 +126,8 @@ fcp1200-ci: fcp1200-place-global
 	$(GRADE_MAKE) equivalence EQ_STAGE=$(GLOBAL)
 	signoff run signoff/fcp1200.toml --early $(GRADE_BUILD)/$(GLOBAL).def --out build/signoff_early_fcp1200
 	$(GRADE_MAKE) check-floorplan EARLY_STAGE=$(GLOBAL)
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BUILD)/$(GLOBAL).def
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BUILD)/$(GLOBAL).def \
+	  SPARES_FIGURES=$(GRADE_BUILD)/checks/spares_$(GLOBAL).txt
 
 # Constraints, macros and supplies of a placed stage in every mode. The spare flops' clock pins are tied low,
 # so the timer lists them as unclocked, and the check passes a stage whose only miss is that list.

@@ -42,3 +42,9 @@ release12_signoff11,2026-12-21,6_2_eco,42.8,0,3.4,0,0,7241.6,"4578095, clean clo
 release12_check_views,2026-12-21,6_3_eco1,,,,,,,"4578095, clean clone: make check-views on the release 1.2 views, 7 passed; make check-views-fails refused the moved pin and the longer budget (release.rst)"
 packer_room_proof,2026-12-21,,,,,,,,"make prove-room: the packer's room check and the mutant of fcp_packer.sv 141 proved equal to the packer on the patched RTL by k-induction, with the STATUS rule (about 1 min); make prove-room-fails finds first beats with no cell ready on release 1.1; make prove-room-edge finds design review A1 without the rule (packer_room_proof.rst)"
 ci_room_proof,2026-12-21,3_3_place_global,,,,,,,"8fd65a9: .ci/run in a clean clone with an empty HOME, with the room proof and its release 1.1 run added to make ci: exit 0, 19 min 43 s"
+fcp1200_bench_first,2026-12-21,,,,,,,,"8a64d43: signoff --only lock,design,bench on release 1.2's sources at core_clk 0.83333 ns: workload fails, xbar_valid low 4 of 172 core cycles behind a stored backlog; 11 other runs and the ECO's 4 pass (fcp1200_read_ahead.rst)"
+fcp1200_read_ahead,2026-12-21,,,,,,,,"2de027f: the grade's read-ahead patch (3 words, 4 beats): the locked bench passes 19 of 19 items at 833.33 ps and at 941.18 ps; coverage 96.4% / 95.4%, mutants 30 of 30 and 16 of 20 (fcp1200_read_ahead.rst)"
+fcp1200_trial1,2026-12-21,6_2_eco,21.8,0,2.4,24,0,,"release 1.2's RTL, base clock tree script, no spares: every class met at placement; core tree 388 ps estimated, 373.1 ps extracted, over 350 +- 12.5; sign-off: chain 7 ends on a first synchronizer stage, scan_in[7] hold -3.4 ps at SS in shift (fcp1200_layout.rst)"
+fcp1200_trial3,2026-12-21,4_1_cts,17.3,0,5.1,,,,"trial 1's placement, LVT tree buffers, aims 370 and 440 ps, trimmed root: core 367.8 ps and link 441.4 ps estimated, 600 hold buffers (fcp1200_layout.rst)"
+fcp1200_layout1,2026-12-21,6_2_eco,25.9,0,5.4,3,0,,"patched RTL, grade scripts, spares at global placement: core 352.5 ps, link 428.0 ps extracted; ECO padded scan_in[7] hold; sign-off 29 checks passed, record had no row; core root buffer 27.9 um from a spare group (fcp1200_layout.rst)"
+fcp1200_layout2,2026-12-21,6_2_eco,31.0,0,5.2,3,0,,"adopted: spare groups added after the clock trees (99 groups, 1,046 cells, 21.68 and 8.77 um); core 353.1 ps, link 428.2 ps extracted; 481 hold buffers; SLVT 3.15% (fcp1200_layout.rst)"
