@@ -159,3 +159,10 @@ check-flow-spares-fails:
 	else \
 	  echo "check-flow-spares-fails: the functional flop's clock pin was not refused (exit $$status)"; exit 1; \
 	fi
+
+# The grade's hand-off views beside release 1.2's, and their read-back
+.PHONY: check-views-1200
+views: fcp1200-views
+check-views: check-views-1200
+check-views-1200:
+	$(GRADE_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp1200

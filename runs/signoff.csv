@@ -21,6 +21,28 @@ fcp,setup_slack_ns,0.042773
 fcp,synth_cells,41277
 fcp,timed_endpoints,76578
 fcp,wire_length_um,396026
+fcp1200,bench_beats_after_lane_ready_low,11
+fcp1200,bench_cell_allocations,1398
+fcp1200,bench_credit_latency_ns,5.995
+fcp1200,bench_cut_through_latency_ns,18.863
+fcp1200,bench_cycles,24809
+fcp1200,bench_rate_switch_ns,13.972
+fcp1200,bench_register_access_cycles,7
+fcp1200,bench_rx_words_per_link_cycle,1
+fcp1200,bench_xbar_words_per_core_cycle,1
+fcp1200,cell_area_um2,7456.31
+fcp1200,core_area_um2,34110.2
+fcp1200,die_area_um2,34977.1
+fcp1200,excepted_endpoints,3972
+fcp1200,exceptions,30
+fcp1200,hold_slack_ns,0.004577
+fcp1200,max_delays_ns,0.83333
+fcp1200,period_ns,0.83333
+fcp1200,power_mw,69.2425
+fcp1200,setup_slack_ns,0.030429
+fcp1200,synth_cells,40955
+fcp1200,timed_endpoints,78922
+fcp1200,wire_length_um,408101
 fcp_eco1,bench_beats_after_lane_ready_low,11
 fcp_eco1,bench_cell_allocations,1398
 fcp_eco1,bench_credit_latency_ns,5.407
