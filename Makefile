@@ -188,8 +188,11 @@ rate-switch: eco duty-cycle
 	@cat $(BUILD)/checks/rate_switch.txt $(BUILD)/checks/duty_cycle.txt
 
 # The sign-off of both grades: release 1.2 and the 1,200 MHz grade. The two chains share nothing but release
-# 1.2's final DEF, which the grade's sign-off compares with, so they may run side by side (make -j2 signoff).
+# 1.2's final DEF, which the grade's sign-off compares with, so their layouts and checks may run side by side
+# (make -j2 signoff). One sign-off run of either grade takes most of the machine's 48 GB, and two at once ran
+# out of memory, so each sign-off run waits for the other under one lock file.
 SIGNOFF_ARGS ?=
+SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock
 signoff: signoff-1.2 signoff-1200
 
 # The whole sign-off of the ECO: the frozen layout chain from synthesis through its ECO stage, the functional
@@ -202,7 +205,7 @@ ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD) CHECKS_STAGE=$(ECO_FINAL) CHECKS_CHAINS=$
 signoff-1.2: eco1
 	$(ECO_MAKE) gds views-build picture duty-cycle
 	@status=0; \
-	signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/fcp_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco1 || status=1; \
 	$(ECO_MAKE) checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-runs || status=1; \
 	$(MAKE) --no-print-directory prove-room || status=1; \
@@ -217,6 +220,6 @@ checks-eco1:
 # The same for release 1.1 alone, on its own layout and configuration
 signoff-1.1: gds views-build picture duty-cycle
 	@status=0; \
-	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) $(SIGNOFF_ARGS) --out build/signoff/fcp || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) $(SIGNOFF_ARGS) --out build/signoff/fcp || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=$(FINAL) RATE_NETLIST=$(BUILD)/$(FINAL).v || status=1; \
 	exit $$status

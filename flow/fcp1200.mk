@@ -112,15 +112,17 @@ checks-fcp1200:
 .PHONY: signoff-1200
 signoff-1200: fcp1200-views eco1
 	@status=0; \
-	signoff run signoff/fcp1200.toml $(SIGNOFF_ARGS) --out build/signoff/fcp1200 || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/fcp1200.toml $(SIGNOFF_ARGS) --out build/signoff/fcp1200 || status=1; \
 	$(MAKE) --no-print-directory checks-fcp1200 || status=1; \
 	exit $$status
 
-# What CI runs of the grade: the lock on its configuration, then its flow through global placement with the
-# constraint check, equivalence, the sign-off command's early checks, the floorplan check and the spare cells
+# What CI runs of the grade: the lock and the design description on its configuration (in a clone without the
+# locked files the lock has nothing to compare, and a run of the lock alone would judge nothing), then its flow
+# through global placement with the constraint check, equivalence, the sign-off command's early checks, the
+# floorplan check and the spare cells
 .PHONY: fcp1200-ci
 fcp1200-ci: fcp1200-place-global
-	signoff run signoff/fcp1200.toml --only lock --out build/signoff_ci_fcp1200
+	signoff run signoff/fcp1200.toml --only lock,design --out build/signoff_ci_fcp1200
 	$(GRADE_MAKE) grade-check-flow CHECK_STAGE=$(GLOBAL)
 	$(MAKE) --no-print-directory check-flow-spares-fails
 	$(GRADE_MAKE) equivalence EQ_STAGE=$(GLOBAL)

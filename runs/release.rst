@@ -15,12 +15,12 @@ wrote the netlist patch and laid it out in 6 minutes, and its DEF is byte for by
 sign-off command then ran on ``signoff/fcp_eco1.toml`` for 37 minutes: ``SIGNOFF PASS`` in func64, func32, shift
 and capture, 29 checks passed and none open, and the record check found every main figure within 2% of
 ``runs/signoff.csv`` (24 of 24). The project's checks on the ECO layout and ``make eco-runs`` then passed. The
-whole run took 73 minutes. The clone holds no ``../shared``, so its lock check was not applicable; the run below
+whole run took 73 minutes. The clone has no copy of the locked files beside it, so its lock check was not applicable; the run below
 compared the lock.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the command found no locked files beside the clone, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 76 s
@@ -65,7 +65,7 @@ compared the lock.
 
 ``signoff run signoff/fcp_eco1.toml --release --out build/signoff/fcp_eco1_release`` then applied the release
 bars to the same layout, from 05:04 to 05:40 (36 minutes): ``SIGNOFF PASS``, 30 checks passed and none open. For
-this run ``../shared`` beside the clone was a link to the locked files, which the lock check compared (40 files,
+this run a link to the locked files was put beside the clone where the command looks for them, which the lock check compared (40 files,
 none changed), and the link was removed afterwards. At a release the extra bench is not counted, and the mutants
 and coverage bars held on the design's own bench alone (30 of 30 and 16 of 20 mutants, 96.3% of lines and 95.3% of
 branches).
@@ -128,7 +128,7 @@ found the release 1.1 layout unchanged, wrote its views, picture and duty-cycle 
 command on ``signoff/fcp.toml`` with the frozen design description: ``SIGNOFF PASS`` in the four modes, 28 checks
 passed and none open, the record check 24 of 24 within 2% of ``runs/signoff.csv``. Its figures equal those of
 ``signoff_release11.rst`` (setup +42.8 ps, hold +3.4 ps, 47,080 cells, 61.2 mW, IR drop 1.90%). The project's checks on the release 1.1 layout then passed. The
-whole run took 47 minutes. As above, the clone holds no ``../shared``, so its lock check was not applicable.
+whole run took 47 minutes. As above, the clone has no copy of the locked files beside it, so its lock check was not applicable.
 
 .. code-block:: text
 
