@@ -13,10 +13,10 @@ trial 1      release 1.2's RTL, the base grade's clock tree script,   every clas
              no spares (``build/g1200_t1``)                           388 ps on the estimate, 373.1 ps
                                                                       extracted; sign-off found a chain ending
                                                                       on a first synchronizer stage
-trial 3      trial 1's placement with LVT tree buffers and the         core 367.8 ps and link 441.4 ps on the
-             trimmed root (``build/g1200_t3``)                         estimate, 600 hold buffers
-layout 1     the patched RTL, the grade's scripts, spares after        sign-off: 29 checks passed, the record
-             global placement                                          check had no row yet; the core tree's
+trial 3      trial 1's placement with LVT tree buffers and the        core 367.8 ps and link 441.4 ps on the
+             trimmed root (``build/g1200_t3``)                        estimate, 600 hold buffers
+layout 1     the patched RTL, the grade's scripts, spares after       sign-off: 29 checks passed, the record
+             global placement                                         check had no row yet; the core tree's
                                                                       root buffer 27.9 um from a spare group
 layout 2     as layout 1, with spare groups added after the clock     adopted
              trees for cells beyond reach

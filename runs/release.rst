@@ -1,6 +1,132 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is the first release of the 1,200 MHz grade. Its release runs were made at commit ``a57d460`` in a
+clean clone with an empty build folder, on a machine that had none of the earlier sessions' build folders, so
+that both grades were rebuilt from the committed files.
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` ran from 13:31 to 15:35 (124 minutes). It rebuilt release 1.1's layout
+through its ECO stage by 13:58 and release 1.2's ECO on it by 14:04, with the CI run below sharing the machine
+until 13:55, and the grade's layout in ``build/fcp1200`` by 14:02; the views of both were written by 14:11. The
+grade's sign-off run took the lock file first and ran from 14:09 to 14:49, and the base grade's from 14:49 to
+15:29. Both gave ``SIGNOFF PASS`` in func64, func32, shift and capture, 28 checks passed and none open, with the
+lock not applicable (the clone had no copy of the locked files beside it) and the record check writing
+figures: every figure that the two runs wrote into ``runs/signoff.csv``, 22 under ``fcp_eco1`` and 22 under
+``fcp1200``, equals the committed one digit for digit, so both layouts were rebuilt as they had been signed off.
+The project's checks of both grades, ``make eco-runs`` and ``make prove-room`` then passed, and the target exited
+0. The grade's run and its figures are in ``runs/fcp1200_signoff.rst``, and both grades side by side in
+``runs/grades.rst``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp1200: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   check_scan: PASS
+   check_capture: PASS
+   check_xprop: PASS
+   check_slvt: PASS
+   check_chains: PASS
+   check_rate_switch: PASS
+   check_clocks: PASS
+   check_link_stage: PASS
+   check_spares: PASS
+   release_places: PASS: flow/fcp1200/release12_places.txt holds the places of build/fcp_eco1/6_3_eco1.def
+   SIGNOFF PASS fcp_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   check_scan: PASS
+   check_xprop: PASS
+   check_slvt: PASS
+   check_chains: PASS
+   check_capture: PASS
+   check_clocks: PASS
+   check_rate_switch: PASS
+   eco_runs: PASS
+   room_prove: pass, successful proof by k-induction (35 s)
+   room_reach: fails as expected, failed assertion fcp_room_props.decided_never (33 s)
+
+The final DEFs' SHA-256 sums, so that a later rebuild can be compared byte for byte:
+
+.. code-block:: text
+
+   d3d38bd14321502503434376d9cab6d9ccf11f629842dfa623c7b26754643d7f  build/fcp/6_2_eco.def (release 1.1)
+   4ee2d7a71ca39636071a8dd9c10350cd371b033f347f622b80dae8f28f0a6ee4  build/fcp_eco1/6_3_eco1.def (release 1.2)
+   4f11e4da9d5b0bc18b3ef3dfcde8fbb26e444a91810e32ed6a6457f16ac4a29f  build/fcp1200/6_2_eco.def (release 2.0)
+
+The two grades' hand-off LEF abstracts, ``build/fcp_eco1/views/fcp_top.lef`` and
+``build/fcp1200/views/fcp_top.lef``, are byte for byte the same (``cmp``).
+
+The first attempt at this commit's parent, ``a5898d3``, ran both sign-off runs side by side with the CI run, and
+the machine ran out of memory: the kernel killed the grade's sign-off run, and CI failed because the grade's lock
+run judged nothing in a clone without the locked files. ``a57d460`` makes the sign-off runs take one lock file in
+turn and runs the grade's lock in CI together with its design description; nothing else changed.
+
+``make check-views`` then read both grades' hand-off views back in the same clone, the grade's first: 7 of 7
+checks passed for each (abstract, netlist, parasitics, GDS with its DEF, timing views against the block's port
+timing, and each mode's hand-off constraints), in 9 minutes 19 seconds beside the release run below.
+
+``signoff run signoff/fcp1200.toml --release --out build/signoff/fcp1200_release`` then applied the release bars
+to the grade's layout in the same clone, from 15:30 to 16:21 (51 minutes, with the base grade's checks and
+``make check-views`` beside it). It waited for the base grade's sign-off run under the same lock file. For this run
+a link to the locked files was put beside the clone where the command looks for them, and removed afterwards:
+the lock check compared 44 locked files (none missing or changed), found no pending row off the locked list, and
+found the grade's locked limits included. ``SIGNOFF PASS``, 30 checks passed and none open, and the record check
+found all 24 figures within their bounds of ``runs/signoff.csv``. At a release the extra bench is not counted, and
+the mutants and coverage bars held on the design's own bench alone (30 of 30 and 16 of 20 mutants, 96.4% of lines
+and 95.4% of branches).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  size         2 of 2 items passed, 105 s
+   PASS  structure    7 of 7 items passed, 125 s
+   PASS  design       14 of 14 items passed, 339 s
+   PASS  frozen       7 of 7 items passed, 375 s
+   PASS  equiv        6 of 6 items passed, 464 s
+   PASS  lvs          7 of 7 items passed, 641 s
+   PASS  crossings    16 of 16 items passed, 783 s
+   PASS  parasitics   3 of 3 items passed, 811 s
+   PASS  electrical   25 of 25 items passed, 811 s
+   PASS  slack        96 of 96 items passed, 826 s
+   PASS  corners      17 of 17 items passed, 830 s
+   PASS  routing      6 of 6 items passed, 965 s
+   PASS  macros       15 of 15 items passed, 971 s
+   PASS  bench        19 of 19 items passed, 1067 s
+   PASS  coverage     3 of 3 items passed, 1164 s
+   PASS  gatesim      24 of 24 items passed, 1471 s
+   PASS  drc          3 of 3 items passed, 1548 s
+   PASS  mutants      2 of 2 items passed, 1620 s
+   PASS  power        7 of 7 items passed, 1659 s
+   PASS  ir           2 of 2 items passed, 1831 s
+   PASS  rtl          7 of 7 items passed, 2353 s
+   PASS  exceptions   3 of 3 items passed, 3048 s
+   PASS  clocks       32 of 32 items passed, 3048 s
+   PASS  constrained  33 of 33 items passed, 3048 s
+   PASS  sdc          46 of 46 items passed, 3050 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fcp1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's own release run is the one below, at ``4578095``; this run's ``make signoff`` signed it off again
+without the release bars. A ``--release`` run on ``fcp_eco1.toml`` was not made at ``a57d460``.
+
+``.ci/run`` ran at ``a57d460`` in another clean clone with an empty ``HOME`` and only the machine's tool paths in
+its environment, from 13:32, beside the layout stages of ``make signoff`` above (a load of up to about 22 on the
+15 cores). It ended with exit 0 after 23 minutes 13 seconds. The base grade's part passed as before: the model's
+self-test, lock, design, bench, coverage and mutants on ``fcp.toml``, lock, design, bench and mutants on
+``fcp_eco1.toml``, the room proof with its two expected failures, and the flow through global placement with its
+constraint check, equivalence, ``signoff --early`` and the floorplan check with its refusals. The grade's part
+ran beside it: ``signoff run`` of lock and design on ``fcp1200.toml`` (design 14 of 14), the grade's flow through
+global placement, its constraint check with the spare flops' clock pins allowed and ``check-flow-spares-fails``
+refusing a functional flop's clock pin, equivalence at global placement, ``signoff --early`` (placement,
+exceptions, constrained and sdc passed, the lock not applicable), the floorplan check and the spare cell check.
+
 Release 1.2
 -----------
 

@@ -48,3 +48,8 @@ fcp1200_trial1,2026-12-21,6_2_eco,21.8,0,2.4,24,0,,"release 1.2's RTL, base cloc
 fcp1200_trial3,2026-12-21,4_1_cts,17.3,0,5.1,,,,"trial 1's placement, LVT tree buffers, aims 370 and 440 ps, trimmed root: core 367.8 ps and link 441.4 ps estimated, 600 hold buffers (fcp1200_layout.rst)"
 fcp1200_layout1,2026-12-21,6_2_eco,25.9,0,5.4,3,0,,"patched RTL, grade scripts, spares at global placement: core 352.5 ps, link 428.0 ps extracted; ECO padded scan_in[7] hold; sign-off 29 checks passed, record had no row; core root buffer 27.9 um from a spare group (fcp1200_layout.rst)"
 fcp1200_layout2,2026-12-21,6_2_eco,31.0,0,5.2,3,0,,"adopted: spare groups added after the clock trees (99 groups, 1,046 cells, 21.68 and 8.77 um); core 353.1 ps, link 428.2 ps extracted; 481 hold buffers; SLVT 3.15% (fcp1200_layout.rst)"
+release20_attempt,2026-12-21,6_2_eco,,,,,,,"a5898d3, clean clone: make -j2 signoff ran both sign-off runs side by side with CI; out of memory, the kernel killed the grade's sign-off run; CI failed on the grade's lock run judging nothing without the locked files (release.rst)"
+release20_make_signoff,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460, clean clone: make -j2 signoff rebuilt both grades; SIGNOFF PASS on fcp1200.toml and fcp_eco1.toml, 28 checks each, four modes; 44 recorded figures equal to the committed ones; project checks of both grades, eco-runs and prove-room pass; 124 minutes (release.rst, fcp1200_signoff.rst)"
+release20_ci,2026-12-21,3_3_place_global,,,,,,,"a57d460: .ci/run in a clean clone with an empty HOME, beside make signoff's layouts: exit 0, 23 min 13 s; base grade's checks and the grade's lock and design, flow to global placement, equivalence, early sign-off, floorplan and spares pass (release.rst)"
+release20_check_views,2026-12-21,6_2_eco,,,,,,,"a57d460, clean clone: make check-views read back the hand-off views of both grades, 7 of 7 passed for each, 9 min 19 s; the two grades' LEF abstracts are byte for byte the same (release.rst)"
+release20_bars,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460: signoff run --release on fcp1200.toml on the clean clone's grade layout: SIGNOFF PASS, 30 checks with the lock (44 files) and the record (24 of 24); 51 minutes (release.rst)"
