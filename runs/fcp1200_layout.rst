@@ -43,13 +43,42 @@ Crossbar outputs      +91.0 ps     -13.6 ps      +112.2 ps          +81.3 ps
 Worst path            +21.7 ps     -82.9 ps      +50.3 ps           +31.0 ps
 ===================== ============ ============= ================== ==================
 
-The paths at placement, before routing:
+The worst path of each class, by ``flow/fcp1200/classes.tcl`` in func64 at SS: before, on release 1.2's final
+layout with the base grade's constraints (``make grade-classes BUILD=build/fcp_eco1 FCP_STAGE=6_3_eco1``; at
+833.33 ps each slack would be 104.6 ps less); at the grade's placement, before routing; and on the grade's final
+layout (``make fcp1200-classes``). All three were run again on the release 2.0 clone (``runs/release.rst``) and
+gave the figures and paths below. Slack in ps, then logic depth, start and end.
 
 .. code-block:: text
 
-   recovery     75.9  23 levels  u_frame_fifo.rd_bin[1]            -> u_credit_mgr.recover_lost[0]
-   credit_loop  74.7  18 levels  u_datapath.u_forward.rel_valid    -> u_credit_mgr.load[23]
-   bank_inputs  69.9  16 levels  u_datapath.u_xbar_out.skid_count  -> u_bank3.u_macro/ce_in
+   recovery     release 1.2   40.2  30 levels  u_rst_core_core.u_stage3                 -> u_credit_mgr.recover_lost[3]
+                placement     75.9  23 levels  u_frame_fifo.rd_bin[1]                   -> u_credit_mgr.recover_lost[0]
+                final         46.7  26 levels  u_datapath.u_packer.frame_lane[1]        -> u_credit_mgr.recover_count[0]
+   credit_loop  release 1.2   51.4  27 levels  u_datapath.u_forward.rel_lane[3]         -> u_credit_mgr.load[5]
+                placement     74.7  18 levels  u_datapath.u_forward.rel_valid           -> u_credit_mgr.load[23]
+                final         33.7  22 levels  u_datapath.u_forward.rel_lane[2]         -> u_credit_mgr.load[23]
+   pair_select  release 1.2  180.3  14 levels  u_datapath.u_xbar_out.pair_select[1]     -> u_datapath.u_xbar_out.pair_data[1][131]
+                placement    222.0   7 levels  u_datapath.u_xbar_out.pair_select[1]     -> u_datapath.u_xbar_out.pair_data[1][132]
+                final        110.1  15 levels  u_datapath.u_xbar_out.pair_select[1]     -> u_datapath.u_xbar_out.pair_data[1][222]
+   bank_inputs  release 1.2   82.3  20 levels  u_datapath.u_xbar_out.skid_count[0]      -> u_bank1.u_macro/ce_in
+                placement     69.9  16 levels  u_datapath.u_xbar_out.skid_count[1]      -> u_bank3.u_macro/ce_in
+                final         67.7  23 levels  u_datapath.u_xbar_out.ahead_info[0][0]   -> u_bank1.u_macro/ce_in
+   xbar_inputs  release 1.2   59.0   7 levels  xbar_ready                               -> u_datapath.u_xbar_out.out_info[8]
+                placement     77.0   5 levels  xbar_ready                               -> u_datapath.u_xbar_out.out_info[0]
+                final         31.0   6 levels  xbar_ready                               -> u_datapath.u_xbar_out.out_info[9]
+   xbar_outputs release 1.2   91.0  11 levels  u_datapath.u_xbar_out.out_info[9]        -> xbar_lane[2]
+                placement    112.2   3 levels  u_datapath.u_xbar_out.xbar_data[22]      -> xbar_data[22]
+                final         81.3  12 levels  u_datapath.u_xbar_out.xbar_data[5]       -> xbar_data[5]
+   worst        release 1.2   21.7             u_datapath.u_forward.fetch_ptr[9][0]     -> u_datapath.u_forward.following_eligible[9]
+                placement     50.3             u_datapath.u_forward.grant_hot[13]       -> u_datapath.u_forward.desc_rd_addr[0]
+                final         31.0             xbar_ready                               -> u_datapath.u_xbar_out.out_info[9]
+
+The levels count every cell on the path, buffers included. What took each class from release 1.2's cells at
+833.33 ps to a met path is the same for all: synthesis for the grade's clock gave shallower cones (the recovery
+path from 30 to 23 levels at placement, the credit loop from 27 to 18), and the placement's repair passes sized
+them, with SLVT barred in the first pass; routing, the clock trees and hold repair then took back 2 to 112 ps
+of each class's placement slack. The release 1.2 paths are those of its own netlist, so a start point can differ
+between the columns (the recovery path of release 1.2 starts at the core reset synchronizer).
 
 Synthesis for the grade's own clock closed every named class. It met 833 ps with 3 ps to spare on its own
 estimate, with 40,962 cells (release 1.2's synthesis had 41,284 at 941 ps). Timing-driven global placement and the

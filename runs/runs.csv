@@ -53,3 +53,5 @@ release20_make_signoff,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460, clean 
 release20_ci,2026-12-21,3_3_place_global,,,,,,,"a57d460: .ci/run in a clean clone with an empty HOME, beside make signoff's layouts: exit 0, 23 min 13 s; base grade's checks and the grade's lock and design, flow to global placement, equivalence, early sign-off, floorplan and spares pass (release.rst)"
 release20_check_views,2026-12-21,6_2_eco,,,,,,,"a57d460, clean clone: make check-views read back the hand-off views of both grades, 7 of 7 passed for each, 9 min 19 s; the two grades' LEF abstracts are byte for byte the same (release.rst)"
 release20_bars,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460: signoff run --release on fcp1200.toml on the clean clone's grade layout: SIGNOFF PASS, 30 checks with the lock (44 files) and the record (24 of 24); 51 minutes (release.rst)"
+fcp1200_classes_release,2026-12-21,6_2_eco,31.0,0,,,,,"a57d460, release 2.0 clone: worst path of each class on release 1.2 final layout (before), the grade placement and its final layout, reproduced the recorded figures (fcp1200_layout.rst)"
+fcp1200_check_refusals,2026-12-21,6_2_eco,,,,,,,"a57d460, release 2.0 clone: check-clocks-1200-fails, check-link-stage-fails and check-spares-fails refused every doctored copy of the grade layout (late core tree, early link tree, moved link stage cell, spare group removed from the grid and from a cone); check-flow-spares-fails refused a functional flop clock pin in CI (release.rst)"
