@@ -65,7 +65,7 @@ turn and runs the grade's lock in CI together with its design description; nothi
 checks passed for each (abstract, netlist, parasitics, GDS with its DEF, timing views against the block's port
 timing, and each mode's hand-off constraints), in 9 minutes 19 seconds beside the release run below.
 
-The grade's refusal targets then ran on the same clone: ``make check-clocks-1200-fails`` (a core tree late on the
+After the release run below, the grade's refusal targets ran on the same clone: ``make check-clocks-1200-fails`` (a core tree late on the
 sign-off arrivals and a link tree early were refused), ``make check-link-stage-fails`` (a link stage cell moved
 by one site was refused) and ``make check-spares-fails`` (a layout with a spare group taken from the grid, and one
 with a fast group taken from a control cone, were refused). ``make check-flow-spares-fails`` ran in CI below.
