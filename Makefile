@@ -11,6 +11,7 @@ PLACED := 3_5_place_detail
 GLOBAL := 3_3_place_global
 
 include tools/tools.mk
+include tools/messages.mk
 
 export FCP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 export FCP_BUILD_DIR := $(BUILD)

@@ -433,9 +433,10 @@ Review of the grade's scripts, patch and first placed timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's section of the physical design page, its scripts and constraints, the read-ahead patch and the first
-placed timing of the patched RTL were reviewed before the adopted layout was routed, by a reviewer who had no part
-in any of them. The review proved the patch's buffer invariants by k-induction (counts and pointers at wrap, at
-most three words and four beats, no pair register overwritten while its word waits), ran the locked testbench and
+placed timing of the patched RTL were reviewed before the adopted layout was routed, in a separate review pass
+that had no part in writing any of them. The review proved the patch's buffer invariants by k-induction (counts and pointers at wrap, at
+most three words and four beats, no pair register overwritten while its word waits; the review's proof and test
+files were its own and are not in the repository, so this proof is not rerun here), ran the locked testbench and
 a random order, loss and hold test on it, compared the drop-in abstract of two grade layouts with release 1.2's
 (pins, die, SRAM places, M8, V8 and M9, the hand-off LEF) and found it equal, and recomputed the plan's budgets.
 It found the four faults below.
@@ -462,12 +463,11 @@ It found the four faults below.
    * - G7
      - The patched buffer reads ``ahead_info`` and ``ahead_data`` with a two-bit pointer into three entries, so
        the equivalence job of the grade finds reads past the end of an array and compares with an unknown value
-       of the reference free to match anything (``golden_x: dont_care``), where release 1.2 is proved with the
-       strict setting.
+       of the reference free to match anything, where release 1.2 is proved with unknowns compared strictly.
      - moderate
      - Not fixed in release 2.0: the fix (an explicit three-way select, or one-hot pointers) changes the RTL, which
        would take the grade through synthesis, layout and sign-off again. The pointer never reaches 3 (proved by the
-       review's induction), the sign-off command's own equivalence and RTL checks pass, and the item stands in
+       review's induction, which is not in the repository), the sign-off command's own equivalence and RTL checks pass, and the item stands in
        the pending list for the grade's next release.
      - ``make fcp1200-ci`` (equivalence at global placement, with the reads it lets off printed); pending row
        ``fcp1200-equivalence-strict``

@@ -51,7 +51,7 @@ eco1-synth:
 	  FCP_SYNTH_DIR=$(BUILD)/synth FCP_RTL="$(ECO_RTL)" FCP_LIKE=$(BUILD)/reference/choices.txt $(ECO_SYNTH_ENV) \
 	    $(SYNTHESIS_ECO) && \
 	  cp $(BUILD)/synth/fcp_top.v $(BUILD)/1_synth.v)
-	@grep -h "FLOW-063" $(BUILD)/eco1_synth.log || true
+	@grep -h "$(SYNTH_LIKE_NOTE)" $(BUILD)/eco1_synth.log || true
 
 eco1-patch:
 	$(call stage,eco1_patch,$(START_BUILD)/$(FINAL_OF_START).v $(START_BUILD)/scan_chains.txt $(BUILD)/1_synth.v \

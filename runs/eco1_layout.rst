@@ -2,8 +2,8 @@ ECO 1 on the release 1.1 layout
 ===============================
 
 ``make eco1`` rebuilt the release 1.1 database from the frozen scripts (its DEF byte for byte that of release
-1.1), synthesized the patched RTL like the frozen release (``[FLOW-063] 183 of 199 operators are built as the
-file of -like tells``), wrote the netlist patch and laid it out in ``build/fcp_eco1``. The layout step took 7
+1.1), synthesized the patched RTL like the frozen release (its log reports 183 of 199 operators built as the
+reference's choices file tells), wrote the netlist patch and laid it out in ``build/fcp_eco1``. The layout step took 7
 minutes at eight threads. The patch, as ``scripts/eco_netlist.py`` reported it::
 
   eco_netlist: 16 registers added, 0 dropped
