@@ -55,3 +55,4 @@ release20_check_views,2026-12-21,6_2_eco,,,,,,,"a57d460, clean clone: make check
 release20_bars,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460: signoff run --release on fcp1200.toml on the clean clone's grade layout: SIGNOFF PASS, 30 checks with the lock (44 files) and the record (24 of 24); 51 minutes (release.rst)"
 fcp1200_classes_release,2026-12-21,6_2_eco,31.0,0,,,,,"a57d460, release 2.0 clone: worst path of each class on release 1.2 final layout (before), the grade placement and its final layout, reproduced the recorded figures (fcp1200_layout.rst)"
 fcp1200_check_refusals,2026-12-21,6_2_eco,,,,,,,"a57d460, release 2.0 clone: check-clocks-1200-fails, check-link-stage-fails and check-spares-fails refused every doctored copy of the grade layout (late core tree, early link tree, moved link stage cell, spare group removed from the grid and from a cone); check-flow-spares-fails refused a functional flop clock pin in CI (release.rst)"
+fcp1200_review,2026-12-21,,,,,,,,"the grade plan review (G1 to G4, before layout) and the review of its scripts, patch and first placed timing (G6 to G9, before routing), each by a separate review pass; where each finding stands at release 2.0 (fcp1200_review.rst)"
