@@ -190,8 +190,8 @@ rate-switch: eco duty-cycle
 
 # The sign-off of both grades: release 1.2 and the 1,200 MHz grade. The two chains share nothing but release
 # 1.2's final DEF, which the grade's sign-off compares with, so their layouts and checks may run side by side
-# (make -j2 signoff). One sign-off run of either grade takes most of the machine's 48 GB, and two at once ran
-# out of memory, so each sign-off run waits for the other under one lock file.
+# (make -j2 signoff). Two sign-off runs at once, beside a CI run, ran a 48 GB machine out of memory, so each
+# sign-off run waits for the other under one lock file.
 SIGNOFF_ARGS ?=
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock
 signoff: signoff-1.2 signoff-1200
