@@ -132,6 +132,21 @@ global placement, its constraint check with the spare flops' clock pins allowed 
 refusing a functional flop's clock pin, equivalence at global placement, ``signoff --early`` (placement,
 exceptions, constrained and sdc passed, the lock not applicable), the floorplan check and the spare cell check.
 
+After the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commits after ``a57d460`` add records, the side-by-side table's generator, a make file message kept in
+``tools/`` and README text, and leave the RTL, patches, constraints, layout scripts and settings of both grades
+as they were. ``.ci/run`` was run twice more in clean clones with an empty ``HOME``, on an otherwise idle machine:
+
+- at ``6c34d43`` it failed after 12 minutes 51 seconds. The sign-off command's mutants check on
+  ``fcp_eco1.toml`` could not start one of its bench runs: ``prlimit: failed to execute
+  .../mutants/bench1/test=adjacent_first_beats,core_ps=2500.sh: Text file busy``. The script is one that the
+  command writes and runs itself, and the same check passed in every other run of this page, so this was
+  recorded as an intermittent fault of the command's mutant runner. It is not on the pending list, since a row
+  under which nothing fails must be removed, and a row for it would let a real mutant failure pass.
+- at ``022a902`` it passed (exit 0) in 19 minutes 53 seconds.
+
 Release 1.2
 -----------
 

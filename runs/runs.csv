@@ -56,3 +56,5 @@ release20_bars,2026-12-21,6_2_eco,30.4,0,4.6,3,0,7456.3,"a57d460: signoff run --
 fcp1200_classes_release,2026-12-21,6_2_eco,31.0,0,,,,,"a57d460, release 2.0 clone: worst path of each class on release 1.2 final layout (before), the grade placement and its final layout, reproduced the recorded figures (fcp1200_layout.rst)"
 fcp1200_check_refusals,2026-12-21,6_2_eco,,,,,,,"a57d460, release 2.0 clone: check-clocks-1200-fails, check-link-stage-fails and check-spares-fails refused every doctored copy of the grade layout (late core tree, early link tree, moved link stage cell, spare group removed from the grid and from a cone); check-flow-spares-fails refused a functional flop clock pin in CI (release.rst)"
 fcp1200_review,2026-12-21,,,,,,,,"the grade plan review (G1 to G4, before layout) and the review of its scripts, patch and first placed timing (G6 to G9, before routing), each by a separate review pass; where each finding stands at release 2.0 (fcp1200_review.rst)"
+ci_after_release20_a,2026-12-21,3_3_place_global,,,,,,,"6c34d43: .ci/run in a clean clone with an empty HOME: FAILED after 12 min 51 s; the sign-off command's mutants check on fcp_eco1.toml could not start its own bench script (Text file busy), an intermittent fault of the command (release.rst)"
+ci_after_release20_b,2026-12-21,3_3_place_global,,,,,,,"022a902: .ci/run in a clean clone with an empty HOME on an idle machine: exit 0, 19 min 53 s (release.rst)"
