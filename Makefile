@@ -141,6 +141,8 @@ include formal/proof.mk
 -include flow/backend.mk
 include flow/eco1.mk
 include flow/fcp1200.mk
+include flow/eco2.mk
+include scripts/eco_runs.mk
 
 # Unit testbenches of the RTL units
 .PHONY: unit bench mutants coverage ci ci-base signoff signoff-1.2 signoff-1.1 checks-eco1 rate-switch
