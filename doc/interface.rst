@@ -75,21 +75,34 @@ In functional operation ``test_mode`` and ``scan_en`` are 0.
 Speed grades
 ------------
 
-The block comes in two speed grades that differ in the period of ``core_clk`` and in the depth of the crossbar
-output's read-ahead buffer. Every port, register, encoding and bound on this page holds for both grades. The
-1,200 MHz grade's read-ahead buffer holds three bank words but never more than four beats, where the 1,062.5 MHz
-grade's holds two words, so its reads can run further ahead: the order in which lanes interleave at the crossbar,
-and the cycle in which a freed buffer's credit request is offered, can differ by a few cycles from the 1,062.5 MHz
-grade's, always within the rules of this page. Times that are counted in core cycles are shorter in the 1,200 MHz
-grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that involve the core clock
-come to the times below at 64GFC (a link cycle of 2,352.9 ps).
+The block comes in two speed grades that differ in the period of ``core_clk``. Release 1.3 is the current
+release of the 1,062.5 MHz grade, and release 2.0 that of the 1,200 MHz grade. Release 1.2, the release of the
+1,062.5 MHz grade before 1.3, is described here as well. Every port, register, encoding and bound on this page
+holds for all three releases, except where a release is named. The releases differ in the depth of the crossbar
+output's read-ahead buffer and in the event that makes ``STATUS`` report the free list loaded.
+
+======= =========== ======================================= ================================================
+Release Grade       Read-ahead buffer                       Free list reported loaded (Register port)
+======= =========== ======================================= ================================================
+1.2     1,062.5 MHz two bank words                          when the load ends
+1.3     1,062.5 MHz three bank words, at most four beats    once the packer holds its first cell
+2.0     1,200 MHz   three bank words, at most four beats    when the load ends
+======= =========== ======================================= ================================================
+
+The deeper buffer lets reads run further ahead. In releases 1.3 and 2.0 the order in which lanes interleave at
+the crossbar, and the cycle in which a freed buffer's credit request is offered, can therefore differ by a few
+cycles from release 1.2, always within the rules of this page. Times that are counted in core cycles are shorter
+in the 1,200 MHz grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that
+involve the core clock come to the times below at 64GFC (a link cycle of 2,352.9 ps). The last two rows run from
+a core reset to the rise of ``STATUS`` bit 0 (Register port).
 
 =============================== ================= ============================= =============================
 Bound                           Cycles            1,062.5 MHz (941.18 ps)       1,200 MHz (833.33 ps)
 =============================== ================= ============================= =============================
 Cut-through SOF to first beat   5 link + 12 core  11.76 + 11.29 = 23.1 ns       11.76 + 10.0 = 21.8 ns
 Freed buffer to ``lnk_rdy_req`` 4 core + 4 link   3.76 + 9.41 = 13.2 ns         3.33 + 9.41 = 12.7 ns
-Free list load after core reset 256 core          240.9 ns                      213.3 ns
+Reset to loaded, 1.2 and 2.0    256 core          240.9 ns                      213.3 ns
+Reset to loaded, release 1.3    259 core          243.8 ns
 =============================== ================= ============================= =============================
 
 Link receive
@@ -222,9 +235,9 @@ on the link. ``BB_SC_N`` is in ``LINK_CTRL`` and may be 1 to 8; 0 turns both rec
 Link Reset
 ----------
 
-``lnk_reset_req`` is 1 when a Link Reset is wanted, the free list is loaded and no frame is held or being
-received. A Link Reset is wanted after every reset of the core or link domain, and after software writes 1 to
-``LINK_CTRL.LR_REQ``. The port then performs the Link Reset and pulses ``lnk_reset_done`` for one link cycle
+``lnk_reset_req`` is 1 when a Link Reset is wanted, ``STATUS`` reports the free list loaded and no frame is held
+or being received. A Link Reset is wanted after every reset of the core or link domain, and after software writes
+1 to ``LINK_CTRL.LR_REQ``. The port then performs the Link Reset and pulses ``lnk_reset_done`` for one link cycle
 when it completes, whether the block or the partner started it. ``lnk_reset_req`` falls within 8 link cycles
 after the pulse.
 
@@ -268,11 +281,12 @@ each unit among lanes that have the unit's words stored and ``xbar_lane_ready`` 
 mode is offered only once its frame is complete. A lane in cut-through mode is offered as soon as its next unit
 is stored. ``xbar_valid`` falls only when no lane has a unit ready.
 
-The 1,062.5 MHz grade (release 1.2) breaks that last rule in one case. When a stored backlog of several lanes
-ends while full-size frames are being written, every lane's last unit can be a one-beat word in the same bank,
-and the two-word read-ahead buffer can run dry. ``xbar_valid`` is then low for up to 4 of 172 core cycles of the
-backlog, at 19 of 77 release times of the backlog in 250 ps steps. No beat is lost, repeated or reordered. The
-1,200 MHz grade keeps the rule in every case tried.
+Release 1.2 breaks that last rule in one case. When a stored backlog of several lanes ends while full-size frames
+are being written, every lane's last unit can be a one-beat word in the same bank, and the two-word read-ahead
+buffer can run dry. At 941.18 ps ``xbar_valid`` is then low for up to 4 of 172 core cycles of the backlog while
+lanes have units ready, at 19 of 77 release times of the backlog in 250 ps steps. No beat is lost, repeated or
+reordered. Releases 1.3 and 2.0 keep the rule, because their buffer holds a third word in reserve behind one-beat
+units.
 
 ``xbar_lane_ready[i]`` stops the choice of lane i from the cycle after it is sampled 0. Beats of lane i already
 chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is
@@ -315,13 +329,28 @@ Address  Name               Access Fields
 ``0300`` counters           RW     16-bit counters, saturating at ``FFFF``; any write clears one
 ======== ================== ====== ====================================================================
 
-A write of ``ENABLE`` at 1 while the free list loads is refused: ``ENABLE`` stays 0, and the write is acknowledged.
-The refusal ends with the load, a few core cycles before the packer holds its first cell, so an ``ENABLE`` write
-that lands in those cycles is taken, and a credited frame that reaches the lane then is dropped in
-``DROP_NO_BUFFER``. Write ``ENABLE`` only after ``STATUS`` has shown the free list loaded. A write of ``ALLOT``
-above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that would take the sum of the allotments
-above 15, is refused and leaves the old value. Each refusal applies to its field alone; the other fields of the
-write are taken.
+``STATUS`` bit 0 is 0 from a core reset until the free list is reported loaded, and then stays 1 until the next
+core reset. It rises at the edge below, counting as edge 0 the core clock edge at which the release of
+``rst_core_n`` reaches the core registers (Resets).
+
+======== ===== ==========================================================================================
+Release  Edge  Event
+======== ===== ==========================================================================================
+1.2, 2.0 256   The free list has written its 256 cells.
+1.3      259   The packer holds its first cell, one edge after it took the cell from the free list.
+======== ===== ==========================================================================================
+
+A write of ``ENABLE`` at 1 while bit 0 is 0 is refused: ``ENABLE`` stays 0, and the write is acknowledged. In
+releases 1.2 and 2.0 the refusal ends with the load, three core cycles before the packer holds its first cell.
+An ``ENABLE`` write that lands just after the load is therefore taken, and a credited frame that reaches the lane
+in the next cycle is dropped in ``DROP_NO_BUFFER``. With these releases, write ``ENABLE`` only after a read of
+``STATUS`` has shown the free list loaded. Release 1.3 reports the list loaded only once the packer holds a
+cell, so an ``ENABLE`` write that is taken can no longer race the packer's first cell, and the rule is not
+needed.
+
+A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that would take
+the sum of the allotments above 15, is refused and leaves the old value. A refusal of ``ENABLE`` or ``ALLOT``
+applies to that field alone, and the other fields of the write are taken.
 
 ======== =========================== ==========================================================
 Address  Counter                     Counts

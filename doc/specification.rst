@@ -42,11 +42,11 @@ clock is as in the table. The grade takes release 1.2's RTL (the frozen sources 
 one patch of its own, ``eco/fcp1200_rtl.patch``, which deepens the crossbar output's read-ahead buffer (see Data
 flow). No pipeline stage is added or moved, and every count of this page and the interface page holds for both
 grades. The deeper buffer lets reads run further ahead, so lanes can interleave at the crossbar, and freed cells
-come back, a few cycles earlier than in release 1.2. Times that are counted in core cycles shrink by the ratio of
-the periods, and the cut-through bound at 64GFC becomes 21.8 ns in place of 23.1 ns (interface page, Speed
-grades). Rules that rest on the ratio of the clocks keep more room. Two core cycles are now 1.67 ns against a link
-cycle of at least 2.34 ns (Frame FIFO read gap), and every crossing is bounded to the shorter core period. The
-grade's layout is described in the physical design page.
+come back, a few cycles earlier than in release 1.2. Release 1.3 of the 1,062.5 MHz grade has the same buffer.
+Times that are counted in core cycles shrink by the ratio of the periods, and the cut-through bound at 64GFC becomes
+21.8 ns in place of 23.1 ns (interface page, Speed grades). Rules that rest on the ratio of the clocks keep more
+room. Two core cycles are now 1.67 ns against a link cycle of at least 2.34 ns (Frame FIFO read gap), and every
+crossing is bounded to the shorter core period. The grade's layout is described in the physical design page.
 
 Resets
 ------
@@ -87,19 +87,28 @@ takes a cell from the free list every four bank words, links cells in the next-c
 descriptor at the first beat and completes it at the last.
 
 The forwarder keeps read state for one frame per lane, with up to two fetched descriptors and the next-cell
-pointer. For each bank word it chooses a lane round robin and reads the word into a two-entry read-ahead buffer
-in the crossbar output, which serializes each bank word into two beats. A lane may be chosen in consecutive
+pointer. For each bank word it chooses a lane round robin and reads the word into the read-ahead buffer in the
+crossbar output, which serializes each bank word into two beats. A lane may be chosen in consecutive
 cycles, because a frame with an odd number of beats ends with a one-beat unit, and a strict two-cycle slot
 would then lose an output cycle. The descriptor carries the last beat's word count, so that a one-cell frame
 starts without a second, dependent read of the next-cell memory. A bank write has priority over a read in the
 same cycle, so a read can slip by a cycle. The read-ahead buffer hides that slip, because consecutive reads of a
 frame alternate between the bank pairs (banks 0 and 1, banks 2 and 3).
 
-That holds within one frame but not at the end of a backlog of several lanes, where the round robin can leave
-every lane's last unit as a one-beat word in the same bank, so that consecutive reads use the same pair. A write
-to that bank then runs the two-word buffer dry (design review G5). The 1,200 MHz grade's buffer therefore holds
-three words but never more than four beats. The cap keeps the beats that can wait behind the output as they were,
-so the crossbar's lane ready allowance holds, and with two-beat words alone its rules are the two-word buffer's.
+That holds within one frame but not at the end of a backlog of several lanes, where the round robin can leave every
+lane's last unit as a one-beat word in the same bank, so that consecutive reads use the same pair. A write to that
+bank then runs release 1.2's buffer of two words dry (design review G5). Releases 1.3 and 2.0 therefore have a
+buffer that holds three words but never more than four beats. A word moves in only if fewer than three words are
+held or one leaves in the same cycle, and if the beats held, less the beat leaving, plus its own come to at most
+four. A bank pair whose register is still capturing a word takes a new read only if that word will fit by the same
+count. The cap keeps the beats that can wait behind the output as they were, so the crossbar's lane ready allowance
+holds, and with two-beat words alone these rules are the two-word buffer's.
+
+Release 1.3, which is release 1.2 with ``eco/eco2_rtl.patch``, writes and reads the three entries through explicit
+three-way selects on pointers that count 0, 1 and 2 and then wrap, so no select reaches outside the buffer and the
+equivalence check can compare unknowns strictly. Release 2.0 indexes the entries with the same two-bit pointers
+directly, which never reach 3 (design review G7). The two have the same rules and the same behaviour at the
+crossbar.
 
 Memories
 --------
@@ -118,7 +127,8 @@ Instance       Macro              Word
 ============== ================== ===================================================================
 
 The descriptor memory holds one circular queue per lane, of 64 / ``NUM_LANES`` entries rounded down, at base
-lane × depth. The free list is a circular list of cell numbers, loaded with cells 0 to 255 after a core reset.
+lane × depth. The free list is a circular list of cell numbers, loaded with cells 0 to 255 after a core reset
+(see Free list loaded report).
 
 The kit's models of these macros OR each write into the old word, and fakeram7_64x28 ships no model, so the
 project has its own models in ``rtl/macros``. They overwrite on write and give read data in the cycle after a
@@ -148,7 +158,7 @@ Module                     Domain Function
 ``fcp_async_fifo``         both   Gray-pointer FIFO, used for frames and credit requests
 ``fcp_cfg_cross``          both   login values, BB_SC_N and the Link Reset request to the link domain
 ``fcp_packer``             core   bank words, cells, descriptors, accept or drop
-``fcp_free_list``          core   free list on ``u_free``
+``fcp_free_list``          core   free list on ``u_free`` and its loaded report
 ``fcp_desc_queues``        core   per-lane descriptor queues on ``u_desc``
 ``fcp_forward``            core   per-lane read state, lane arbiter, bank reads, read-ahead
 ``fcp_xbar_out``           core   pair select, serializer, output register and skid buffer
@@ -212,6 +222,27 @@ the gap no marker and no other first beat is read between the check and the take
 between, and a credit that the check found is still there to take.
 
 Release 1.1 has neither the gap nor ``avail_seen``. Its behaviour is in the design review table (P7, E2).
+
+Free list loaded report
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The free list reports itself loaded on ``free_list_ready``. The register file shows it in ``STATUS`` bit 0, refuses
+an ``ENABLE`` write while it is 0, and raises the Link Reset request only while it is 1. Counting as edge 0 the
+edge at which the core reset's release reaches the core registers, the load writes one cell per cycle and sets
+``loaded`` at edge 256. The free list reads its first cell at edge 257 and offers it (``cell_valid``) from edge 258.
+The packer, which holds no spare cell yet, takes it at once (``cell_take``) and holds it as its spare from edge 259.
+
+In releases 1.2 and 2.0 ``free_list_ready`` is ``loaded`` itself. An ``ENABLE`` write taken at edge 257 and a
+credited first beat on that lane in the next cycle then find neither the spare cell nor the free list's output,
+and the frame is dropped for no buffer (design review A1). The interface page asks software to avoid the case.
+
+In release 1.3 ``free_list_ready`` is a register of its own in ``fcp_free_list`` (``loaded_report``), set by the
+first ``cell_take`` after the load and cleared only by a core reset. It rises at edge 259, three cycles after
+``loaded`` (two until the packer's first take and one for the register), at the same edge as the packer's spare
+cell. An ``ENABLE`` write is then taken at edge 260 at the earliest, when the packer already holds its cell. The
+report is latched because a level made of ``loaded`` and the packer's spare would fall in traffic. A new cell taken
+two core cycles after another leaves the spare empty for a cycle while the free list's output refills, and an
+``ENABLE`` written then would be refused (design review H1).
 
 
 Packer to credit manager, one cycle pulses:
