@@ -17,3 +17,46 @@ unit-eco2: eco2-source
 	bash $(ECO2_SOURCE)/tests/unit/link/run.sh
 	bash $(ECO2_SOURCE)/tests/unit/datapath/run.sh
 	bash $(ECO2_SOURCE)/tests/unit/control/run.sh
+
+# Synthesize the twice-patched RTL like release 1.2's synthesis, patch release 1.2's routed database and lay
+# the patch out. ECO 1's stages rebuild release 1.2 first, from the frozen scripts.
+ECO2_START := $(ECO_BUILD)
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FINAL=$(ECO2_FINAL) FINAL_TARGET=eco2-layout \
+  START_BUILD=$(ECO2_START)
+
+.PHONY: eco2 eco2-synth eco2-patch eco2-place eco2-layout
+eco2: eco1 eco2-source
+	$(ECO2_MAKE) eco2-synth eco2-patch eco2-layout
+
+eco2-synth:
+	$(call stage,eco2_synth,$(ECO2_RTL) tools/synth_eco.tcl tools/tools.mk $(CONSTRAINTS) \
+	  $(START_BUILD)/synth/choices.txt $(START_BUILD)/1_synth.v,$(BUILD)/1_synth.v,\
+	  rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth && \
+	  FCP_SYNTH_DIR=$(BUILD)/synth FCP_RTL="$(ECO2_RTL)" FCP_LIKE=$(START_BUILD)/synth/choices.txt $(ECO_SYNTH_ENV) \
+	    $(SYNTHESIS_ECO) && \
+	  cp $(BUILD)/synth/fcp_top.v $(BUILD)/1_synth.v)
+	@grep -h "$(SYNTH_LIKE_NOTE)" $(BUILD)/eco2_synth.log || true
+
+eco2-patch:
+	$(call stage,eco2_patch,$(START_BUILD)/$(ECO_FINAL).v $(START_BUILD)/scan_chains.txt $(START_BUILD)/1_synth.v \
+	  $(BUILD)/1_synth.v scripts/eco2_netlist.py,$(BUILD)/patch.tcl $(BUILD)/patch.txt $(BUILD)/scan_chains.txt,\
+	  python3 scripts/eco2_netlist.py --start $(START_BUILD)/$(ECO_FINAL).v --reference $(START_BUILD)/1_synth.v \
+	    --synth $(BUILD)/1_synth.v --tcl $(BUILD)/patch.tcl --report $(BUILD)/patch.txt \
+	    --chains $(START_BUILD)/scan_chains.txt --chains-out $(BUILD)/scan_chains.txt)
+	@head -14 $(BUILD)/patch.txt
+
+# Place the patch on the locked start and clock its registers, then judge it before routing
+eco2-place:
+	$(call stage,eco2_place,$(START_BUILD)/$(ECO_FINAL).odb $(START_BUILD)/$(ECO_FINAL).spef $(BUILD)/patch.tcl \
+	  $(BACKEND_COMMON) flow/eco1_report.tcl flow/eco2_common.tcl flow/eco2_place.tcl,\
+	  $(BUILD)/6_4_eco2_placed.odb $(BUILD)/6_4_eco2_placed.txt $(BUILD)/eco2_clock_leaves.txt,\
+	  FCP_ECO_START=$(START_BUILD) FCP_ECO_PATCH=$(BUILD)/patch.tcl $(ECO_LAYOUT) flow/eco2_place.tcl)
+	@cat $(BUILD)/6_4_eco2_placed.txt
+
+# The whole layout step: the placement above again, then repair, routing, fill and extraction
+eco2-layout:
+	$(call stage,eco2_layout,$(START_BUILD)/$(ECO_FINAL).odb $(START_BUILD)/$(ECO_FINAL).spef $(BUILD)/patch.tcl \
+	  $(BACKEND_COMMON) flow/eco1_report.tcl flow/eco2_common.tcl flow/eco2_place.tcl flow/eco2_route.tcl,\
+	  $(BUILD)/$(ECO2_FINAL).odb $(BUILD)/$(ECO2_FINAL).def $(BUILD)/$(ECO2_FINAL).spef,\
+	  FCP_ECO_START=$(START_BUILD) FCP_ECO_PATCH=$(BUILD)/patch.tcl FCP_ECO2_ROUTE=1 $(ECO_LAYOUT) flow/eco2_place.tcl)
+	@cat $(BUILD)/$(ECO2_FINAL)_changes.txt

@@ -1,0 +1,175 @@
+# ECO 2: netlist patch, placement and clock leaves
+
+source flow/load.tcl
+source flow/eco1_report.tcl
+source flow/eco2_common.tcl
+
+# Start from release 1.2's routed database and its extraction
+set start_dir $::env(FCP_ECO_START)
+load_eco_start $start_dir/6_3_eco1.odb $start_dir/6_3_eco1.spef
+set block [ord::get_db_block]
+
+# Note each cell's place and master, and the core clock's leaf loads before the patch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+set leaves [core_leaves]
+set leaf_load [dict create]
+set largest 0.0
+foreach net [dict keys $leaves] {
+  set load [net_load $net]
+  dict set leaf_load $net $load
+  set largest [expr {max($largest, $load)}]
+}
+puts [format "eco2: %d core clock leaves, largest load %.2f fF" [dict size $leaves] $largest]
+
+# Take out the fill, then apply the netlist patch
+remove_fillers
+global_route -start_incremental
+source $::env(FCP_ECO_PATCH)
+puts "eco2: patch added [llength $eco_cells] cells and removed [llength $eco_removed]"
+
+# Place each new cell at the middle of the placed cells it connects to, three times so that cells joined
+# only to new cells follow them. Nets with more than 32 pins count only for a cell that has no other.
+foreach pass {1 2 3 4} {
+  set fanout [expr {$pass < 4 ? 32 : 1000000}]
+  foreach inst $eco_cells {
+    if {$pass == 4 && [$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $eco_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "eco2: [$inst getName] has no placed neighbour"
+  }
+}
+legalize
+
+# Clock each new register from the nearest core clock leaf, up to the largest leaf load that the tree stage
+# built. A new sink adds its clock pin and the wire from the nearest sink already on the leaf. The sinks
+# beyond that load go to a new leaf buffer of the same master, driven from the same parent net.
+set wire_per_um 0.1716
+set clock_pin [get_property [lindex [get_lib_pins asap7sc7p5t_SEQ_RVT_SS*/SDFHx1_ASAP7_75t_R/CLK] 0] capacitance]
+set overflow [dict create]
+set added_load [dict create]
+set joined [dict create]
+foreach entry $eco_registers {
+  lassign $entry inst neighbour_name
+  set neighbour [$block findInst $neighbour_name]
+  set old_net [[$neighbour findITerm CLK] getNet]
+  if {![dict exists $leaves [$old_net getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e12
+  foreach net [dict keys $leaves] {
+    lassign [dict get $leaves $net] root bx by
+    if {$root ne [lindex [dict get $leaves [$old_net getName]] 0]} {
+      continue
+    }
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set wire [expr {[nearest_sink $best $x $y] / 1000.0 * $wire_per_um}]
+  set load [expr {[dict get $leaf_load $best] + $clock_pin + $wire}]
+  set clock [[$inst findITerm CLK] getNet]
+  [$inst findITerm CLK] disconnect
+  if {$load <= $largest} {
+    dict set leaf_load $best $load
+    dict incr joined $best
+    [$inst findITerm CLK] connect [$block findNet $best]
+  } else {
+    dict lappend overflow $best $inst
+  }
+}
+set new_buffers {}
+foreach net [dict keys $overflow] {
+  set leaf_buffer [[[$block findNet $net] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm [input_pin $leaf_buffer]] getNet]
+  set name eco2_clkbuf_[string map {clknet_ {}} $net]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set leaf_net [odb::dbNet_create $block eco2_clknet_[string map {clknet_ {}} $net]]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm [input_pin $buffer]] connect $parent
+  [$buffer findITerm [output_pin $buffer]] connect $leaf_net
+  set xs {}
+  set ys {}
+  foreach inst [dict get $overflow $net] {
+    [$inst findITerm CLK] connect $leaf_net
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_buffers $buffer
+  lappend eco_cells $buffer
+  puts "eco2: new leaf buffer $name on [$parent getName] takes [llength [dict get $overflow $net]] sinks beyond $net"
+}
+legalize
+
+# Write the clock record
+set out [open $build_dir/eco2_clock_leaves.txt w]
+puts $out [format "leaf_load_limit_fF %.2f" $largest]
+puts $out [format "clock_pin_fF %.3f" $clock_pin]
+puts $out "wire_fF_per_um $wire_per_um"
+foreach net [lsort [dict keys $joined]] {
+  puts $out [format "leaf %s sinks_added %d load_estimate_fF %.2f" $net [dict get $joined $net] [dict get $leaf_load $net]]
+}
+foreach buffer $new_buffers {
+  set net [[$buffer findITerm [output_pin $buffer]] getNet]
+  puts $out "new_leaf_buffer [$buffer getName] [[$buffer getMaster] getName] sinks [expr {[llength [$net getITerms]] - 1}]"
+}
+close $out
+puts [exec cat $build_dir/eco2_clock_leaves.txt]
+
+set fh [open $build_dir/eco2_cells.tcl w]
+puts $fh "set eco_cell_names [list [lmap inst $eco_cells {$inst getName}]]"
+puts $fh "set eco_moved_nets [list $moved_nets]"
+close $fh
+save_stage 6_4_eco2_placed
+
+# Time the placed patch: nets keep the start's extraction, and those that the patch touched are estimated
+report_stage $build_dir/6_4_eco2_placed.txt
+with_output_to_variable paths {
+  foreach mode {func64 func32} {
+    set_mode $mode
+    report_checks -scene ${mode}_ss -path_delay max -group_path_count 8 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+  }
+  set_mode func64
+  report_checks -scene func64_ff -path_delay min -group_path_count 8 -endpoint_path_count 1 -digits 1
+}
+set fh [open $build_dir/6_4_eco2_placed_paths.txt w]
+puts $fh $paths
+close $fh
+
+# Go on to repair and routing in the same session, so that the router's incremental update sees every edit
+if {[info exists ::env(FCP_ECO2_ROUTE)] && $::env(FCP_ECO2_ROUTE)} {
+  source flow/eco2_route.tcl
+}
