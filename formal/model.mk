@@ -1,7 +1,8 @@
 # Credit protocol and credit manager models
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_RUN := MODEL_OUT=build/model sh $(MODEL_DIR)/run_model.sh
+MODEL_OUT ?= build/model
+MODEL_RUN := MODEL_OUT=$(MODEL_OUT) sh $(MODEL_DIR)/run_model.sh
 PROTOCOL := $(MODEL_DIR)/credit_protocol.m
 PIPELINE := $(MODEL_DIR)/credit_pipeline.m
 

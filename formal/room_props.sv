@@ -327,13 +327,17 @@ module fcp_room_props #(
     end
   end
 
-  // Relate the free list, the packer and the enables, for the induction
+  // Relate the free list, the packer and the enables, for the induction. From release 1.3 on the list reports
+  // itself loaded later than it loads, so the report and the load are checked apart.
   always_comb begin
     if (started) begin
       if (!free_list_ready) begin
         loading_idle: assert (cfg_enable == '0 && !loaded_seen && !u_packer.storing);
+      end
+      if (!u_free_list.loaded) begin
         loading_empty: assert (!u_packer.spare_valid && !cell_valid && !u_free_list.read_pending);
       end
+      report_loaded: assert (!free_list_ready || u_free_list.loaded);
       if (STATUS_RULE) begin
         enable_seen: assert (cfg_enable == '0 || loaded_seen);
       end

@@ -66,13 +66,15 @@ shown the free list loaded       refuses ``ENABLE`` only while the list loads (`
 
 The register file itself is in the model, so its reset and its clearing of ``ENABLE`` at a link reset
 (lines 155 and 161 to 162) need no assumption. The induction needs five invariants, which are proved with the
-property:
+property. A sixth, ``report_loaded``, was added for release 1.3 (see below) and holds on every release:
 
 ============================== ==================================================================================
 Invariant                      Holds in every cycle after the first reset
 ============================== ==================================================================================
-``loading_idle``               While the list loads, no lane is enabled and the packer stores nothing.
+``loading_idle``               Until the list reports itself loaded, no lane is enabled and the packer stores
+                               nothing.
 ``loading_empty``              While the list loads, neither cell register is valid and no read is pending.
+``report_loaded``              The list reports itself loaded only after it has loaded.
 ``enable_seen``                An enabled lane implies an earlier ``STATUS`` read that found the list loaded.
 ``read_or_valid``              The free-list output and its pending read are never set together.
 ``cells_counted``              ``free_cells`` is the list count plus the pending read plus the output.
@@ -161,6 +163,44 @@ which loading ends, and the frame's first beat reaches the packer in the next cy
 tell the packer from the mutant, and it would also find the packer outside the drop table. No such run was
 made. The case is finding A1 of the design review. The RTL was not changed, and the interface page now asks
 software to write ``ENABLE`` only after ``STATUS`` has shown the free list loaded, which is the proof's rule.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes finding A1 in the RTL. Its free list reports itself loaded (``free_list_ready``, which gates
+``STATUS`` and the register file's ``ENABLE`` and Link Reset) from a register that the packer's first
+``cell_take`` after the load sets and that only a core reset clears. ``make prove-room-eco2`` runs the proof on
+release 1.3's units, with that free list as it is, and without the ``STATUS`` rule (``STATUS_RULE`` = 0), so
+software may write ``ENABLE`` in any cycle. Its sources are a copy of release 1.2's RTL with release 1.3's patch,
+which the target writes under ``build/proof/src``.
+
+============================== ========== ============================== ================================ ======
+Target                         Task       RTL and engine                 Result                           Time
+============================== ========== ============================== ================================ ======
+``make prove-room-eco2``       eco2       release 1.3 without the rule,  pass: the property, the five     21 s
+                                          k-induction (yices), depth 12  invariants and the mutant miter
+``make prove-room-eco2``       eco2_reach release 1.3 without the rule,  a decided first beat at step 260 22 s
+                                          BMC (abc bmc3), 300 steps      (``decided_never`` fails)
+``make prove-room-eco2``       eco2_edge  the ``edge`` job on release    pass, no failure in 300 steps    23 s
+                                          1.3, BMC (abc bmc3)
+============================== ========== ============================== ================================ ======
+
+The induction closes at 5 of the 12 steps, as on release 1.2. In the ``eco2_reach`` trace the list finishes
+loading at step 257 and the packer takes its first cell at step 258. The report rises at step 259, an
+``ENABLE`` write for lane 0 is taken in that cycle, and the lane's first beat at step 260 finds the spare
+cell valid. An ``ENABLE`` write in the cycle in which the load ends, which fails release 1.2, is refused on
+release 1.3, because the report is still low then.
+
+=========================================== ================================== ==================================
+Job without the ``STATUS`` rule             Release 1.2                        Release 1.3
+=========================================== ================================== ==================================
+``edge``, BMC to 300 steps                  ``room_found`` fails at step 258   pass
+k-induction to 12 steps, with the miter     induction fails on ``room_found``  ``successful proof by
+                                            (run once by hand)                 k-induction``
+=========================================== ================================== ==================================
+
+The release 1.2 and 1.1 runs above were repeated with the invariants as they now stand. They gave the same
+results at the same steps, in 18, 22, 31, 25 and 4 s.
 
 Not checked
 -----------

@@ -1,0 +1,165 @@
+Proofs of release 1.3
+=====================
+
+Release 1.3 changes two units whose rules a formal proof can hold: the free list's loaded report and the
+read-ahead buffer at the crossbar output. Three targets cover them. ``make prove-room-eco2`` runs the packer's
+room proof on release 1.3 without the ``STATUS`` software rule. ``make prove-buffer`` proves the buffer's
+invariants by k-induction on release 1.3 and on release 2.0, and ``make prove-buffer-fails`` runs the same jobs
+on three broken buffers, each of which must fail.
+
+The RTL is that of commit ``d8f780b``. Each target patches its own copy of release 1.2's RTL under
+``build/proof/src``, release 1.3 with ``eco/eco2_rtl.patch`` and release 2.0 with ``eco/fcp1200_rtl.patch``,
+because CI runs the proofs beside its serial part, which writes the ECOs' own source folders. A k-induction job
+runs its base case and its induction step as two processes, and every other job as one. The jobs ran one after
+another on the machine's 15 shared cores. A job that is still running after 180 s is stopped and fails, and so
+does a job that ends undecided. A run of the room job with a 3 s limit was stopped and failed as it should.
+
+Room check without the software rule
+------------------------------------
+
+The harness and its cuts are those of release 1.2's proof (Formal proof of the packer's room check, sections
+Model and Assumptions). The packer, the free list with its ``loaded_report`` register, the frame FIFO's read
+side, the credit manager, the register crossing and the register file are release 1.3's RTL. With
+``STATUS_RULE`` = 0 the only assumptions left are the core reset in the first cycle and the decoder's two-beat
+rule. ``ENABLE`` and every other register access, the frame FIFO's write side, credit, descriptor queues, cell
+returns, free-list read data and later resets of every domain are free in every cycle.
+
+The job asserts ``room_found`` (every first beat that passes the other terms of the room check finds the spare
+cell or the free-list output valid), the mutant miter (``same_state``, ``same_outputs``) and five invariants:
+``loading_idle``, ``loading_empty``, ``report_loaded``, ``read_or_valid`` and ``cells_counted``. The room proof's
+record explains each, and its section Release 1.3 walks through the traces.
+
+All three jobs belong to ``make prove-room-eco2``.
+
+================ ========================================== ========================================== =====
+Task             Job                                        Result                                     Time
+================ ========================================== ========================================== =====
+``eco2``         k-induction (yices), depth 12              pass, closing at 5 steps                   21 s
+``eco2_reach``   BMC (abc bmc3) to 300 steps, with a        ``decided_never`` fails at step 260        22 s
+                 decided first beat reported as a failure
+``eco2_edge``    release 1.2's ``edge`` job, BMC (abc       pass                                       23 s
+                 bmc3) to 300 steps
+================ ========================================== ========================================== =====
+
+.. code-block:: text
+
+   room_eco2: pass, successful proof by k-induction (21 s)
+   summary: engine_0 (abc bmc3) returned FAIL
+   summary:   failed assertion fcp_room_props.decided_never at room_props.sv:365.7-365.40 step 260
+   room_eco2_reach: fails as expected, failed assertion fcp_room_props.decided_never (22 s)
+   summary: engine_0 (abc bmc3) returned PASS
+   room_eco2_edge: pass, engine_0 (abc bmc3) returned PASS (23 s)
+
+The same ``edge`` job on release 1.2 (``make prove-room-edge``) still fails ``room_found`` at step 258, and the
+k-induction job without the rule, run once by hand on release 1.2's sources, failed its induction step on
+``room_found``. ``make prove-room-eco2`` took 67 s in all, with the source copy and the mutant.
+
+Read-ahead buffer
+-----------------
+
+``formal/buffer_props.sv`` instantiates one release's ``fcp_xbar_out`` alone, at 15 lanes. Words reach it as they
+do in ``fcp_datapath``: each bank gives a word in the cycle after a read of that bank (``bank_ce`` rises only for
+the forwarder's read and the packer's write, ``fcp_forward.sv`` lines 377 to 379) and holds it until the bank's
+next read, since a write leaves the macro's output alone. The word that a bank gives is free.
+
+================================== =============================================================================
+Assumption                         Reason
+================================== =============================================================================
+Core reset in the first cycle      The outputs are undefined until the first reset. Later resets are free.
+A read only on a ready pair        The forwarder issues a read only when ``pair_ready`` of the word's pair is set
+(``pair_rule``)                    (``read_go``, ``fcp_forward.sv`` line 308).
+================================== =============================================================================
+
+The word information of every read (lane, delimiters, ``two``, ``last``, ``open``), ``read_queued`` and
+``xbar_ready`` are free in every cycle. The harness keeps its own record of which entries hold a word, set by
+each ``move`` into ``ahead_write`` and cleared by each ``pop`` from ``ahead_read``, and checks the buffer
+against it.
+
+======================= ======================================================================================
+Assertion               Holds in every cycle after the first reset
+======================= ======================================================================================
+``pointers_in_range``   ``ahead_write`` and ``ahead_read`` never hold 3.
+``count_stored``        ``ahead_count`` equals the number of entries that hold a word.
+``stored_from_read``    The entries that hold a word are the ``ahead_count`` entries from ``ahead_read`` on,
+                        counted modulo 3.
+``pointers_count``      ``ahead_write`` equals ``ahead_read`` plus ``ahead_count``, modulo 3.
+``beats_stored``        ``ahead_beats`` equals the beats of the stored words (two for a word with ``two`` set,
+                        else one), less one while the head word's first half has left (``half``).
+``beats_bound``         ``ahead_beats`` is at most 4.
+``half_head``           ``half`` is set only while the head entry holds a two-beat word.
+``entry_free``          A ``move`` writes an empty entry, or the entry that a ``pop`` empties in the same cycle.
+``entry_stored``        A ``pop`` takes a stored entry.
+``pair_kept``           No word is captured into a pair in a cycle in which that pair's waiting word stays.
+``pair_held``           A pair's word that waited and did not move is still pending a cycle later, with the
+                        same ``pair_data`` and ``pending_info``.
+``pair_follows``        A pair register that no read reached in the previous cycle holds its selected bank's
+                        output. This one only helps the induction.
+======================= ======================================================================================
+
+At most three words follows from ``count_stored`` with three entries, and at most four beats is
+``beats_bound``. Both RTLs pass, and the induction closes at 2 of the 6 steps. The cover jobs reach a full
+buffer of three words, four beats with three words, a waiting pair word beside a capture, and a read into a pair
+whose word is still being captured, all within 6 cycles of reset, so the assumptions leave the buffer's limits
+reachable.
+
+=================== ================= ============================ =========================================== =====
+Target              Task              RTL                          Result                                      Time
+=================== ================= ============================ =========================================== =====
+``prove-buffer``    ``eco2``          release 1.3                  pass, successful proof by k-induction       9 s
+``prove-buffer``    ``fcp1200``       release 2.0                  pass, successful proof by k-induction       7 s
+``prove-buffer``    ``eco2_cover``    release 1.3                  four covers reached, the last at step 6     2 s
+``prove-buffer``    ``fcp1200_cover`` release 2.0                  four covers reached, the last at step 6     1 s
+=================== ================= ============================ =========================================== =====
+
+.. code-block:: text
+
+   buffer_eco2: pass, successful proof by k-induction (9 s)
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   buffer_fcp1200: pass, successful proof by k-induction (7 s)
+   summary:   reached cover statement fcp_buffer_props.four_beats at buffer_props.sv:194.7-194.92 step 6
+   summary:   reached cover statement fcp_buffer_props.three_words at buffer_props.sv:193.7-193.59 step 6
+
+``make prove-buffer`` took 19 s in all. Release 2.0 reads ``ahead_info`` and ``ahead_data`` with the two-bit
+``ahead_read`` into three entries. Because ``pointers_in_range`` holds on that RTL, its reads past the end of the
+arrays are never made, which is what the equivalence job of the grade cannot see (design review G7). The proof
+does not change what that job compares.
+
+Broken buffers
+--------------
+
+``make prove-buffer-fails`` writes three mutants with ``sed`` and checks that each changed exactly the lines it
+should, then runs the buffer jobs on them as bounded runs of 16 steps. Each must fail on the assertion that its
+change breaks.
+
+================= =============================================== ================================= ====== =====
+Task              Change                                          Failed assertion                  Step   Time
+================= =============================================== ================================= ====== =====
+``beats_raised``  release 1.3, the four-beat limit raised to five ``beats_bound``                   6      10 s
+                  in ``move`` and ``capture_fits``
+``wrap_removed``  release 2.0, ``ahead_read`` counts on past 2    ``pointers_in_range``             7      14 s
+``pair_loosened`` release 1.3, ``pair_ready`` drops its term for  ``g_pair[1].pair_kept``           5      8 s
+                  a pair still capturing
+================= =============================================== ================================= ====== =====
+
+.. code-block:: text
+
+   summary:   failed assertion fcp_buffer_props.beats_bound at buffer_props.sv:163.7-163.60 step 6
+   buffer_beats_raised: fails as expected, failed assertion fcp_buffer_props.beats_bound (10 s)
+   summary:   failed assertion fcp_buffer_props.pointers_in_range at buffer_props.sv:158.7-158.99 step 7
+   buffer_wrap_removed: fails as expected, failed assertion fcp_buffer_props.pointers_in_range (14 s)
+   summary:   failed assertion fcp_buffer_props.\g_pair[1].pair_kept at buffer_props.sv:181.9-181.85 step 5
+   buffer_pair_loosened: fails as expected, pair_kept (8 s)
+
+``make prove-buffer-fails`` took 33 s in all.
+
+Not proved
+----------
+
+The buffer proof does not follow a word's data from the buffer through the serializer, the skid buffer and the
+output register to ``xbar_data``, so order and content at the crossbar rest on the testbench. The pair rule and
+the bank outputs are taken from the forwarder's and the macro models' code, and are not proved on
+``fcp_forward``. That ``xbar_valid`` falls only when no lane has a unit ready, and the 16-beat lane-ready bound,
+are checked by bench runs, not here. The room proof on release 1.3 still rests on the decoder's two-beat rule,
+as on release 1.2.
