@@ -30,7 +30,7 @@ Read-ahead buffer of three words and four beats with in-range selects, and the f
  endmodule
 --- a/rtl/fcp_xbar_out.sv
 +++ b/rtl/fcp_xbar_out.sv
-@@ -69,12 +69,21 @@
+@@ -69,12 +69,24 @@
    word_info_t       pending_info [2];
    logic             pending_older;
  
@@ -49,7 +49,10 @@ Read-ahead buffer of three words and four beats with in-range selects, and the f
 +  logic [2:0]       ahead_beats;
 +  logic [2:0]       ahead_beats_next;
 +  logic [2:0]       move_beats;
-+  logic [2:0]       capture_beats;
++  logic [4:0]       beats_room;
++  logic             move_fits;
++  logic             stay_fits;
++  logic             both_fit;
 +  logic             capture_fits;
 +  logic [255:0]     move_data;
 +  word_info_t       move_info;
@@ -57,7 +60,7 @@ Read-ahead buffer of three words and four beats with in-range selects, and the f
    logic             move;
    logic             move_pair;
    logic             pop;
-@@ -126,13 +135,20 @@
+@@ -126,13 +138,54 @@
      pair_data[1] <= pair_select[1] ? bank_rdata[3] : bank_rdata[2];
    end
  
@@ -69,19 +72,53 @@ Read-ahead buffer of three words and four beats with in-range selects, and the f
 +  assign move_info = move_pair ? pending_info[1] : pending_info[0];
 +  assign move_data = move_pair ? pair_data[1] : pair_data[0];
 +  assign move_beats = move_info.two ? 3'd2 : 3'd1;
-+  assign move = (pending != 2'b00) && (ahead_count != 2'd3 || pop) && ahead_beats - 3'(push) + move_beats <= 3'd4;
++
++  // Decode from the registered beat count whether it fits in four beats after k more, so that the later terms
++  // (the beat leaving, the sizes of the moving and the captured words, the move itself) only select
++  always_comb begin
++    for (int k = 0; k < 5; k++) begin
++      beats_room[k] = ahead_beats + 3'(k) <= 3'd4;
++    end
++  end
++
++  always_comb begin
++    case ({move_info.two, push})
++      2'b00:   move_fits = beats_room[1];
++      2'b01:   move_fits = beats_room[0];
++      2'b10:   move_fits = beats_room[2];
++      default: move_fits = beats_room[1];
++    endcase
++    case ({capture_info.two, push})
++      2'b00:   stay_fits = beats_room[1];
++      2'b01:   stay_fits = beats_room[0];
++      2'b10:   stay_fits = beats_room[2];
++      default: stay_fits = beats_room[1];
++    endcase
++    case ({move_info.two, capture_info.two, push})
++      3'b000:  both_fit = beats_room[2];
++      3'b001:  both_fit = beats_room[1];
++      3'b010,
++      3'b100:  both_fit = beats_room[3];
++      3'b011,
++      3'b101:  both_fit = beats_room[2];
++      3'b110:  both_fit = beats_room[4];
++      default: both_fit = beats_room[3];
++    endcase
++  end
++
++  assign move = (pending != 2'b00) && (ahead_count != 2'd3 || pop) && move_fits;
  
    // A new read may use a pair only if the word now in it leaves before the new one lands. A word
 -  // still being captured there leaves next cycle for sure when nothing older waits and the buffer has room.
 +  // still being captured there leaves next cycle for sure when nothing older waits and the buffer has room for it.
    assign ahead_count_next = ahead_count + 2'(move) - 2'(pop);
 +  assign ahead_beats_next = ahead_beats + (move ? move_beats : 3'd0) - 3'(push);
-+  assign capture_beats = capture_info.two ? 3'd2 : 3'd1;
-+  assign capture_fits = ahead_count_next != 2'd3 && ahead_beats_next + capture_beats <= 3'd4;
++  assign capture_fits = move ? (pop ? ahead_count != 2'd3 : ahead_count != 2'd2) && both_fit
++                             : (pop ? ahead_count != 2'd0 : ahead_count != 2'd3) && stay_fits;
  
    always_comb begin
      for (int pair = 0; pair < 2; pair++) begin
-@@ -140,7 +156,7 @@
+@@ -140,7 +193,7 @@
      end
      for (int pair = 0; pair < 2; pair++) begin
        capturing[pair] = capture_valid && capture_pair == 1'(pair);
@@ -90,7 +127,7 @@ Read-ahead buffer of three words and four beats with in-range selects, and the f
      end
    end
  
-@@ -169,31 +185,53 @@
+@@ -169,31 +222,53 @@
      end
    end
  

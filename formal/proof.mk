@@ -91,7 +91,7 @@ WRAP_REMOVED := "s/ahead_read <= ahead_read == 2'd2 ? 2'd0 : ahead_read + 2'd1;/
 PAIR_LOOSENED := "s/(!capturing\[pair\] || (!stays\[1 - pair\] && capture_fits))/1'b1/"
 
 buffer-mutants: proof-sources
-	$(call buffer_mutant,$(RELEASE13_RTL)/fcp_xbar_out.sv,$(BEATS_RAISED),$(BUFFER_MUTANTS)/fcp_xbar_out_beats.sv,2)
+	$(call buffer_mutant,$(RELEASE13_RTL)/fcp_xbar_out.sv,$(BEATS_RAISED),$(BUFFER_MUTANTS)/fcp_xbar_out_beats.sv,1)
 	$(call buffer_mutant,$(RELEASE20_RTL)/fcp_xbar_out.sv,$(WRAP_REMOVED),$(BUFFER_MUTANTS)/fcp_xbar_out_wrap.sv,1)
 	$(call buffer_mutant,$(RELEASE13_RTL)/fcp_xbar_out.sv,$(PAIR_LOOSENED),$(BUFFER_MUTANTS)/fcp_xbar_out_pair.sv,1)
 
@@ -100,3 +100,29 @@ prove-buffer-fails: buffer-mutants
 	$(BUFFER_RUN) beats_raised fail "$(BUFFER_FAILED).beats_bound"
 	$(BUFFER_RUN) wrap_removed fail "$(BUFFER_FAILED).pointers_in_range"
 	$(BUFFER_RUN) pair_loosened fail "pair_kept"
+
+# Release 1.3's output stage against release 2.0's, which is renamed so that both fit in one design
+SAME_BUFFER := $(PROOF_OUT)/same_buffer
+RELEASE20_RENAMED := $(SAME_BUFFER)/fcp_xbar_out_release20.sv
+SAME_BUFFER_RUN := PROOF_OUT=$(PROOF_OUT) PROOF_LIMIT=180 sh formal/run_proof.sh formal/same_buffer.sby
+ROOM_NARROWED := "s/3'b110:  both_fit = beats_room\[4\];/3'b110:  both_fit = beats_room[3];/"
+
+.PHONY: same-buffer-sources prove-same-buffer prove-same-buffer-fails
+
+same-buffer-sources: proof-sources
+	@mkdir -p $(SAME_BUFFER)
+	sed -e 's/^module fcp_xbar_out /module fcp_xbar_out_release20 /' $(RELEASE20_RTL)/fcp_xbar_out.sv \
+	  > $(RELEASE20_RENAMED)
+	@changed=$$(diff $(RELEASE20_RTL)/fcp_xbar_out.sv $(RELEASE20_RENAMED) | grep -c '^>' || true); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "same-buffer-sources: renaming release 2.0's output stage changed $$changed lines, not 1"; exit 1; fi; \
+	echo "same-buffer-sources: wrote $(RELEASE20_RENAMED)"
+
+# Prove every output and register of the two releases equal after reset by k-induction
+prove-same-buffer: same-buffer-sources
+	$(SAME_BUFFER_RUN) eco2 pass "$(PROVED)"
+
+# The mutant needs one beat less room for a two-beat word moving beside a two-beat capture
+prove-same-buffer-fails: same-buffer-sources
+	$(call buffer_mutant,$(RELEASE13_RTL)/fcp_xbar_out.sv,$(ROOM_NARROWED),$(BUFFER_MUTANTS)/fcp_xbar_out_room.sv,1)
+	$(SAME_BUFFER_RUN) room_narrowed fail "failed assertion fcp_same_buffer.same_pair_ready"
