@@ -30,7 +30,7 @@ global_route -start_incremental
 source $::env(FCP_ECO_PATCH)
 puts "eco2: patch added [llength $eco_cells] cells and removed [llength $eco_removed]"
 
-# Place each new cell at the middle of the placed cells it connects to, three times so that cells joined
+# Place each new cell at the middle of the placed pins it connects to, three times so that cells joined
 # only to new cells follow them. Nets with more than 32 pins count only for a cell that has no other.
 foreach pass {1 2 3 4} {
   set fanout [expr {$pass < 4 ? 32 : 1000000}]
@@ -48,9 +48,9 @@ foreach pass {1 2 3 4} {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
-          lassign [$neighbour getLocation] x y
-          lappend xs $x
-          lappend ys $y
+          set box [$other getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
       }
     }
@@ -148,6 +148,45 @@ foreach buffer $new_buffers {
 }
 close $out
 puts [exec cat $build_dir/eco2_clock_leaves.txt]
+
+# Read the constraints again, so that the crossing bounds take in the new registers
+foreach mode $modes {
+  set_mode $mode
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func64
+
+# Repair slew, capacitance, fanout and setup on the new cells first, with every cell of the start untouched,
+# so that the clock tree and the start's cells stay as they are
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set_opt_config -area_per_period 30
+repair_design
+legalize
+repair_timing -setup -skip_last_gasp -setup_margin 5
+legalize
+
+# Then let the start's cells change threshold only: same footprint, no moves, no new logic
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach pattern $kept_cells {
+  set_dont_touch [get_cells $pattern]
+}
+repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_pin_swap \
+  -skip_remap -skip_buffering -setup_margin 5
+legalize
+
+# Repair hold in every mode at FF and SS with delay cells in free sites
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+repair_timing -hold -hold_margin 5 -hold_missed_only -match_cell_footprint -skip_cell_moves
+legalize
 
 set fh [open $build_dir/eco2_cells.tcl w]
 puts $fh "set eco_cell_names [list [lmap inst $eco_cells {$inst getName}]]"

@@ -1,15 +1,5 @@
 # ECO 2: repair, routing and fill, continued from the placed patch in the same session
 
-# Repair setup and then hold in every mode at SS and FF. Cells keep their footprint, so that a start cell can
-# only change its threshold, no cell moves along a path and the clock tree stays; new buffers go to free sites.
-repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_pin_swap \
-  -skip_remap -setup_margin 5
-legalize
-unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin 5 -hold_missed_only -match_cell_footprint -skip_cell_moves
-legalize
-report_stage $build_dir/6_4_eco2_repaired.txt
-
 # Route again every net whose pins were added, moved or resized, and drop nets that lost every pin
 set touched [dict create]
 foreach inst [$block getInsts] {

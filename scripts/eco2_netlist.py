@@ -12,6 +12,7 @@ import sys
 PREFIX = "eco2_"
 CLOCK_PINS = {"CLK", "clk"}
 TRANSPARENT = re.compile(r"^(BUF|HB\d)")
+REUSE_FANOUT = 16
 SYMMETRIC = re.compile(r"^(N?AND\d|N?OR\d|XN?OR\d|MAJI?|FA|HA)$")
 GROUPED = re.compile(r"^(AOI|OAI|AO|OA)\d+$")
 
@@ -84,7 +85,7 @@ def net_token(text):
 
 
 class Netlist:
-    def __init__(self, path, directions, widths):
+    def __init__(self, path, directions, widths, names=None):
         text = open(path).read()
         self.path = path
         self.directions = directions
@@ -113,6 +114,9 @@ class Netlist:
                 else:
                     pins[pin_name] = net_token(value)
             self.cells[net_token(name)] = (master, pins)
+        if names:
+            self.cells = {names.get(name.split("$")[0], name) if "$" in name else name: cell
+                          for name, cell in self.cells.items()}
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in self.cells.items():
@@ -322,8 +326,11 @@ def main():
         directions, widths = read_views()
         functions = read_functions()
         start = Netlist(args.start, directions, widths)
-        reference = Netlist(args.reference, directions, widths)
-        synth = Netlist(args.synth, directions, widths)
+
+        # Synthesis may name a register by another kind of reset from run to run: take the start's name for it
+        names = {name.split("$")[0]: name for name in start.cells if "$" in name and start.is_register(name)}
+        reference = Netlist(args.reference, directions, widths, names)
+        synth = Netlist(args.synth, directions, widths, names)
 
         # Simulate the three netlists on the same random values of registers, macros and ports
         leaf_value = leaf_values(args.seed)
@@ -399,11 +406,14 @@ def main():
                 if pin not in start_pins:
                     raise PatchError(f"{register} has no pin {pin} in the start")
                 return start_pins[pin]
+            # Reuse a start net only for a few loads, and keep the buffers of the synthesis, so that no start
+            # net takes a fanout that its driver was not sized for
+            name, _ = synth.driver[net]
             key = (synth.values[net], synth.support[net])
-            if key in index and not rare(key[0]):
+            buffer = TRANSPARENT.match(family(synth.cells[name][0]))
+            if key in index and not rare(key[0]) and not buffer and len(synth.loads.get(net, [])) <= REUSE_FANOUT:
                 reused.add(index[key][0])
                 return index[key][0]
-            name, _ = synth.driver[net]
             master, pins = synth.cells[name]
             for output in synth.outputs(name):
                 new_net[output] = PREFIX + "net_" + output.strip("_")
