@@ -164,24 +164,27 @@ mutants:
 coverage:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only coverage --out build/signoff_coverage
 
-# What CI runs on every landing: the frozen design's checks, the ECO's patches applied to a copy, its
-# configuration's checks and the room proof, then the flow through global placement
-# The 1,200 MHz grade's part runs beside the base grade's, with its output shown at the end
+# What CI runs on every landing: the frozen design's checks, the checks of the newest base-grade release's
+# configuration on a patched copy of the sources, then the flow through global placement. The 1,200 MHz grade's
+# part and the proofs run beside it, with their output shown at the end.
+CI_PROOFS := prove-room prove-room-fails prove-room-eco2 prove-buffer prove-buffer-fails
 ci:
 	python3 model/fcp_model.py --self-test
-	$(MAKE) --no-print-directory eco-source fcp1200-source
+	$(MAKE) --no-print-directory eco-source eco2-source fcp1200-source
 	@status=0; \
 	echo "ci: the 1,200 MHz grade's checks run beside, log in build/ci_fcp1200.log"; \
 	$(MAKE) --no-print-directory fcp1200-ci > build/ci_fcp1200.log 2>&1 & grade=$$!; \
+	echo "ci: the proofs run beside, log in build/ci_proofs.log"; \
+	$(MAKE) --no-print-directory -o eco-source $(CI_PROOFS) > build/ci_proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory ci-base || status=1; \
 	wait $$grade || { echo "ci: the 1,200 MHz grade's checks failed"; status=1; }; \
-	cat build/ci_fcp1200.log; \
+	wait $$proofs || { echo "ci: the proofs failed"; status=1; }; \
+	cat build/ci_fcp1200.log build/ci_proofs.log; \
 	exit $$status
 
 ci-base:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run signoff/fcp_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco1
-	$(MAKE) --no-print-directory prove-room prove-room-fails
+	signoff run signoff/fcp_eco2.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco2
 	$(MAKE) --no-print-directory flow-ci
 
 # Rate switch under traffic on the final routed netlist, with the duty-cycle distortion that timing of the
@@ -190,15 +193,15 @@ rate-switch: eco duty-cycle
 	$(MAKE) --no-print-directory check-rate-switch RATE_NETLIST=$(BUILD)/$(FINAL).v
 	@cat $(BUILD)/checks/rate_switch.txt $(BUILD)/checks/duty_cycle.txt
 
-# The sign-off of both grades: release 1.2 and the 1,200 MHz grade. The two chains share nothing but release
-# 1.2's final DEF, which the grade's sign-off compares with, so their layouts and checks may run side by side
+# The sign-off of the newest release of each grade: release 1.3 and release 2.0. The two chains share release
+# 1.2's final DEF, which both sign-off runs compare with, so their layouts and checks may run side by side
 # (make -j2 signoff). Two sign-off runs at once, beside a CI run, ran a 48 GB machine out of memory, so each
 # sign-off run waits for the other under one lock file.
 SIGNOFF_ARGS ?=
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock
-signoff: signoff-1.2 signoff-1200
+signoff: signoff-1.3 signoff-1200
 
-# The whole sign-off of the ECO: the frozen layout chain from synthesis through its ECO stage, the functional
+# The whole sign-off of release 1.2, ECO 1: the frozen layout chain from synthesis through its ECO stage, the functional
 # ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then
 # the project's checks on the ECO layout and the ECO's runs on both RTLs. The checks run even when sign-off
 # fails, and the target fails when either does. SIGNOFF_ARGS takes --record or --release.

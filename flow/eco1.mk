@@ -14,7 +14,7 @@ START_BUILD ?= $(BUILD)
 ECO_THREADS := 8
 ECO_LAYOUT := FCP_THREADS=$(ECO_THREADS) OMP_NUM_THREADS=$(ECO_THREADS) $(LAYOUT)
 
-.PHONY: eco-source eco1 eco1-reference eco1-synth eco1-patch eco1-layout views signoff-1.1 views-1.1
+.PHONY: eco-source eco1 eco1-reference eco1-synth eco1-patch eco1-layout signoff-1.1 views-1.1
 
 # Apply the patches to a copy of the frozen sources
 eco-source:
@@ -70,19 +70,16 @@ eco1-layout:
 
 FINAL_OF_START := 6_2_eco
 
-# Hand-off views of the ECO layout, and of the frozen one
-views: eco1
+# Hand-off views of release 1.2, and of release 1.1
+.PHONY: views-1.2 check-views-1.2
+views-1.2: eco1
 	$(ECO_MAKE) views-build
 
 views-1.1: views-build
 
-# Read the ECO's hand-off views back, and show the check refusing doctored ones
-.PHONY: check-views check-views-fails
-check-views:
-	$(ECO_MAKE) check-views-build
-
-check-views-fails:
-	$(ECO_MAKE) check-views-fails-build
+# Read release 1.2's hand-off views back
+check-views-1.2:
+	$(ECO_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp_eco1
 
 # Setup slack at SS of the credit loop's registers and through the ECO's cells, on both layouts
 .PHONY: eco1-loop

@@ -60,3 +60,51 @@ eco2-layout:
 	  $(BUILD)/$(ECO2_FINAL).odb $(BUILD)/$(ECO2_FINAL).def $(BUILD)/$(ECO2_FINAL).spef,\
 	  FCP_ECO_START=$(START_BUILD) FCP_ECO_PATCH=$(BUILD)/patch.tcl FCP_ECO2_ROUTE=1 $(ECO_LAYOUT) flow/eco2_place.tcl)
 	@cat $(BUILD)/$(ECO2_FINAL)_changes.txt
+
+# GDS, hand-off views, picture and duty cycle of release 1.3's layout. The picture has a file of its own, so
+# that release 1.2's chain keeps writing its own.
+ECO2_PICTURE := doc/layout_eco2.png
+.PHONY: eco2-views eco2-picture
+eco2-views: eco2
+	$(ECO2_MAKE) gds views-build eco2-picture duty-cycle
+
+eco2-picture:
+	$(call stage,picture,$(BUILD)/$(FINAL).def flow/picture.tcl,$(ECO2_PICTURE),\
+	  FCP_PICTURE_DEF=$(BUILD)/$(FINAL).def FCP_PICTURE=$(ECO2_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl)
+
+# The project's checks on release 1.3's layout, the ECOs' runs on their RTLs and the proofs of release 1.3
+ECO2_CHECKS = CHECKS_BUILD=$(ECO2_BUILD) CHECKS_STAGE=$(ECO2_FINAL) CHECKS_CHAINS=$(ECO2_BUILD)/scan_chains.txt \
+  RATE_NETLIST=$(ECO2_BUILD)/$(ECO2_FINAL).v SYNTH_NETLIST=$(ECO2_BUILD)/1_synth.v \
+  CLOCKS_SIGNOFF=build/signoff/fcp_eco2/report.json CHECKS_DESIGN=$(ECO2_SOURCE)/design.json
+ECO2_PROOFS ?= prove-room-eco2 prove-buffer
+.PHONY: checks-eco2 signoff-1.3
+checks-eco2:
+	@status=0; \
+	$(ECO2_MAKE) checks $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-runs || status=1; \
+	$(MAKE) --no-print-directory $(ECO2_PROOFS) || status=1; \
+	exit $$status
+
+# The sign-off of release 1.3: release 1.1's layout and ECO 1 from their frozen scripts, ECO 2 on that
+# database, its views and picture, the sign-off command on fcp_eco2.toml, then the checks above. The checks run
+# even when sign-off fails, and the target fails when either does.
+signoff-1.3: eco2-views
+	@status=0; \
+	$(SIGNOFF_ONE) signoff run signoff/fcp_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_eco2 || status=1; \
+	$(MAKE) --no-print-directory checks-eco2 || status=1; \
+	exit $$status
+
+# Hand-off views of the newest release of each grade, and their read-back. The three releases share one
+# abstract, so release 1.2's is written too and all three LEF files must be equal.
+.PHONY: views check-views check-views-fails
+views: eco2-views views-1.2
+
+check-views:
+	$(ECO2_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp_eco2
+	cmp $(ECO2_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
+	cmp $(ECO2_BUILD)/views/fcp_top.lef $(GRADE_BUILD)/views/fcp_top.lef
+	@echo "check-views: releases 1.2, 1.3 and 2.0 have the same abstract"
+
+check-views-fails:
+	$(ECO2_MAKE) check-views-fails-build
