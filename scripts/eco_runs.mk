@@ -1,19 +1,48 @@
 # Runs of the ECOs' bench patches on the RTL before and after each ECO
 
-# The ECO's runs through the bench check on the frozen RTL, where three must fail, and on the patched RTL, where
-# all must pass
+# Each ECO's runs through the bench check on the RTL before it, where the runs of its faults must fail, and on
+# the RTL after it, where all must pass. ECO 1's runs pass on release 1.3 as well.
+ECO_RUNS_WORK := $(ECO2_BUILD)/runs
 .PHONY: eco-runs eco-runs-fails
-eco-runs: eco-source
-	python3 scripts/eco_runs.py --source $(ECO_SOURCE) --work $(ECO_BUILD)/runs --figures $(ECO_BUILD)/checks/eco_runs.txt
+eco-runs: eco-source eco2-source
+	python3 scripts/eco_runs.py --eco1-source $(ECO_SOURCE) --eco2-source $(ECO2_SOURCE) --work $(ECO_RUNS_WORK) \
+	  --figures $(ECO2_BUILD)/checks/eco_runs.txt
 
-# The same check with the patched RTL standing in for the frozen one, which it must refuse
-eco-runs-fails: eco-source
-	@python3 scripts/eco_runs.py --source $(ECO_SOURCE) --frozen-rtl $(ECO_SOURCE)/design.json \
-	  --work build/checks/eco_runs_doctored --figures build/checks/eco_runs_doctored.txt \
-	  > build/checks/eco_runs_doctored.log 2>&1; status=$$?; cat build/checks/eco_runs_doctored.log; \
-	if [ $$status = 1 ] && grep -q "FAIL test=adjacent_bb_scs,core_ps=1250 on the frozen RTL: pass (expected fail)" \
-	  build/checks/eco_runs_doctored.log; then \
-	  echo "eco-runs-fails: the patched RTL as the frozen one was refused, as it must be"; \
+# The same check with a wrong RTL on one side, which it must refuse: release 1.2's RTL standing in for release
+# 1.1's, release 1.3's for release 1.2's, and release 1.3's with a loaded report that falls in traffic (design
+# review H1) for release 1.3's
+ECO_RUNS_FAILS := build/checks/eco_runs_doctored
+eco-runs-fails: eco-source eco2-source
+	@mkdir -p $(ECO_RUNS_FAILS)
+	@python3 scripts/eco_runs.py --eco1-source $(ECO_SOURCE) --eco2-source $(ECO2_SOURCE) --eco eco1 --side before \
+	  --rtl eco1:before=$(ECO_SOURCE)/design.json --work $(ECO_RUNS_FAILS)/eco1 \
+	  --figures $(ECO_RUNS_FAILS)/eco1.txt > $(ECO_RUNS_FAILS)/eco1.log 2>&1; status=$$?; \
+	cat $(ECO_RUNS_FAILS)/eco1.log; \
+	if [ $$status = 1 ] && grep -q "FAIL ECO 1 test=adjacent_bb_scs,core_ps=1250 on release 1.1's RTL" \
+	  $(ECO_RUNS_FAILS)/eco1.log; then \
+	  echo "eco-runs-fails: release 1.2's RTL as release 1.1's was refused, as it must be"; \
 	else \
-	  echo "eco-runs-fails: the patched RTL as the frozen one was not refused for it (exit $$status)"; exit 1; \
+	  echo "eco-runs-fails: release 1.2's RTL as release 1.1's was not refused for it (exit $$status)"; exit 1; \
+	fi
+	@python3 scripts/eco_runs.py --eco1-source $(ECO_SOURCE) --eco2-source $(ECO2_SOURCE) --eco eco2 --side before \
+	  --rtl eco2:before=$(ECO2_SOURCE)/design.json --work $(ECO_RUNS_FAILS)/eco2 \
+	  --figures $(ECO_RUNS_FAILS)/eco2.txt > $(ECO_RUNS_FAILS)/eco2.log 2>&1; status=$$?; \
+	cat $(ECO_RUNS_FAILS)/eco2.log; \
+	if [ $$status = 1 ] && grep -q "FAIL ECO 2 test=backlog_release,release_ps=9000 on release 1.2's RTL" \
+	  $(ECO_RUNS_FAILS)/eco2.log && grep -q "FAIL ECO 2 test=enable_at_load on release 1.2's RTL" \
+	  $(ECO_RUNS_FAILS)/eco2.log; then \
+	  echo "eco-runs-fails: release 1.3's RTL as release 1.2's was refused, as it must be"; \
+	else \
+	  echo "eco-runs-fails: release 1.3's RTL as release 1.2's was not refused for it (exit $$status)"; exit 1; \
+	fi
+	@python3 scripts/eco_runs.py --eco1-source $(ECO_SOURCE) --eco2-source $(ECO2_SOURCE) --eco eco2 --side after \
+	  --level-report --work $(ECO_RUNS_FAILS)/level --figures $(ECO_RUNS_FAILS)/level.txt \
+	  > $(ECO_RUNS_FAILS)/level.log 2>&1; status=$$?; \
+	cat $(ECO_RUNS_FAILS)/level.log; \
+	if [ $$status = 1 ] && grep -q "FAIL ECO 2 test=enable_in_traffic on release 1.3's RTL" \
+	  $(ECO_RUNS_FAILS)/level.log; then \
+	  echo "eco-runs-fails: release 1.3's RTL with a level loaded report was refused, as it must be"; \
+	else \
+	  echo "eco-runs-fails: release 1.3's RTL with a level loaded report was not refused for it (exit $$status)"; \
+	  exit 1; \
 	fi

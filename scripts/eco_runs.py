@@ -1,44 +1,98 @@
 #!/usr/bin/env python3
-"""ECO runs on the frozen and the patched RTL"""
+"""ECO runs on the RTL before and after each ECO"""
 
 import argparse
 import json
 import os
+import shutil
 import subprocess
 import sys
 
-# Runs of the ECO's extra bench, with the outcome each must have on the frozen RTL and on the patched RTL
-RUNS = {
+# Runs of ECO 1's extra bench, with the outcome each must have on release 1.1's RTL and on release 1.2's
+ECO1_RUNS = {
     "+test=adjacent_bb_scs +core_ps=1250": ("fail", "pass"),
     "+test=adjacent_link_reset +core_ps=1250": ("pass", "pass"),
     "+test=adjacent_first_beats +core_ps=2500": ("fail", "pass"),
     "+test=grant_race": ("fail", "pass"),
 }
 
+# Runs of ECO 2's extra bench, with the outcome each must have on release 1.2's RTL and on release 1.3's. Release
+# 1.2 drops xbar_valid at both release delays and a frame for no buffer in the load sweep. It has no fault in the
+# traffic sweep, which only a loaded report that falls in traffic fails. ECO 1's runs must pass on both.
+ECO2_RUNS = {
+    "+test=backlog_release +release_ps=6250": ("fail", "pass"),
+    "+test=backlog_release +release_ps=9000": ("fail", "pass"),
+    "+test=enable_at_load": ("fail", "pass"),
+    "+test=enable_in_traffic": ("pass", "pass"),
+}
+ECO2_RUNS.update({plusargs: ("pass", "pass") for plusargs in ECO1_RUNS})
+
+ECOS = {
+    "eco1": {"title": "ECO 1", "before": "release 1.1", "after": "release 1.2", "config": "signoff/fcp.toml",
+             "runs": ECO1_RUNS},
+    "eco2": {"title": "ECO 2", "before": "release 1.2", "after": "release 1.3", "config": "signoff/fcp_eco2.toml",
+             "runs": ECO2_RUNS},
+}
+
+# A loaded report made a level of the load and the packer's spare cell, the form that design review finding H1
+# refused: (file, text of release 1.3, text that replaces it)
+LEVEL_REPORT = [
+    ("fcp_free_list.sv", "  assign free_list_ready = loaded_report;\n", "  assign free_list_ready = loaded;\n"),
+    ("fcp_datapath.sv", "    .free_list_ready (free_list_ready),\n", "    .free_list_ready (free_list_loaded),\n"),
+    ("fcp_datapath.sv", "  fcp_free_list u_free_list (\n",
+     "  logic free_list_loaded;\n\n  assign free_list_ready = free_list_loaded & u_packer.spare_valid;\n\n"
+     "  fcp_free_list u_free_list (\n"),
+]
+
 
 def say(text):
     print(f"eco_runs: {text}", flush=True)
 
 
-def run_bench(name, rtl_files, source, work, config):
-    """Run the ECO's runs through the sign-off command's bench check, with the patched bench on given RTL"""
+def rtl_files(design_path):
+    with open(design_path) as text:
+        return json.load(text)["files"]
+
+
+def level_report_rtl(files, folder):
+    """Copy release 1.3's RTL into folder with the loaded report made a level, and return the copies"""
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    texts = {}
+    for path in files:
+        copy = os.path.join(folder, os.path.basename(path))
+        shutil.copyfile(path, copy)
+        copies.append(copy)
+        texts[os.path.basename(path)] = copy
+    for name, old, new in LEVEL_REPORT:
+        with open(texts[name]) as text:
+            content = text.read()
+        if content.count(old) != 1:
+            raise RuntimeError(f"{name} does not hold the text to change for the level report")
+        with open(texts[name], "w") as text:
+            text.write(content.replace(old, new))
+    say(f"wrote release 1.3's RTL with a level loaded report into {folder}")
+    return copies
+
+
+def run_bench(label, runs, rtl, source, folder, config):
+    """Run the ECO's runs through the sign-off command's bench check, with the ECO's bench on the given RTL"""
     with open(os.path.join(source, "design.json")) as text:
         design = json.load(text)
-    design["files"] = rtl_files
-    design["bench"]["plusargs"] = list(RUNS)
-    folder = os.path.join(work, name)
+    design["files"] = rtl
+    design["bench"]["plusargs"] = list(runs)
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, "design.json")
     with open(path, "w") as text:
         json.dump(design, text, indent=1)
     out = os.path.join(folder, "signoff")
-    say(f"{name}: running the {len(RUNS)} runs, log in {folder}/bench.log")
+    say(f"{label}: running {len(runs)} runs, log in {folder}/bench.log")
     with open(os.path.join(folder, "bench.log"), "w") as log:
         subprocess.run(["signoff", "run", config, "-D", f"design={path}", "--only", "bench", "--out", out],
                        stdout=log, stderr=subprocess.STDOUT)
     report = os.path.join(out, "report.json")
     if not os.path.exists(report):
-        raise RuntimeError(f"{name}: the bench check wrote no report")
+        raise RuntimeError(f"{label}: the bench check wrote no report")
     with open(report) as text:
         items = json.load(text)["checks"]["bench"]["items"]
     outcomes = {}
@@ -52,26 +106,58 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+def figure_name(eco, plusargs, side):
+    words = run_name(plusargs).replace(",", "_").replace("=", "_")
+    return f"{eco}_{words}_{side}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", required=True, help="folder of the patched sources and their design.json")
-    parser.add_argument("--frozen-rtl", default="design.json", help="design description of the frozen RTL")
-    parser.add_argument("--config", default="signoff/fcp.toml")
+    parser.add_argument("--frozen", default="design.json", help="design description of release 1.1")
+    parser.add_argument("--eco1-source", default="build/fcp_eco1/src", help="ECO 1's patched sources")
+    parser.add_argument("--eco2-source", default="build/fcp_eco2/src", help="ECO 2's patched sources")
+    parser.add_argument("--eco", nargs="+", choices=sorted(ECOS), default=sorted(ECOS))
+    parser.add_argument("--side", nargs="+", choices=["before", "after"], default=["before", "after"])
+    parser.add_argument("--rtl", action="append", default=[], metavar="ECO:SIDE=DESIGN",
+                        help="take the RTL of one side from another design description")
+    parser.add_argument("--level-report", action="store_true",
+                        help="run ECO 2's after side on release 1.3's RTL with a level loaded report")
     parser.add_argument("--work", required=True)
     parser.add_argument("--figures", required=True)
     args = parser.parse_args()
 
     if os.path.exists(args.figures):
         os.remove(args.figures)
+    sources = {"eco1": args.eco1_source, "eco2": args.eco2_source}
+    designs = {
+        ("eco1", "before"): args.frozen,
+        ("eco1", "after"): os.path.join(args.eco1_source, "design.json"),
+        ("eco2", "before"): os.path.join(args.eco1_source, "design.json"),
+        ("eco2", "after"): os.path.join(args.eco2_source, "design.json"),
+    }
+    notes = {}
+    results = {}
     try:
-        with open(args.frozen_rtl) as text:
-            frozen_files = json.load(text)["files"]
-        with open(os.path.join(args.source, "design.json")) as text:
-            patched_files = json.load(text)["files"]
-        results = {
-            "frozen": run_bench("frozen", frozen_files, args.source, args.work, args.config),
-            "patched": run_bench("patched", patched_files, args.source, args.work, args.config),
-        }
+        # Take any stand-in RTL
+        for entry in args.rtl:
+            key, _, path = entry.partition("=")
+            eco, _, side = key.partition(":")
+            if (eco, side) not in designs or not path:
+                raise ValueError(f"--rtl {entry}: expected ECO:SIDE=DESIGN")
+            designs[(eco, side)] = path
+            notes[(eco, side)] = f", with the RTL of {path} standing in"
+
+        # Run each ECO's bench on each side
+        for eco in args.eco:
+            info = ECOS[eco]
+            for side in args.side:
+                rtl = rtl_files(designs[(eco, side)])
+                if eco == "eco2" and side == "after" and args.level_report:
+                    rtl = level_report_rtl(rtl, os.path.join(args.work, "level_report_rtl"))
+                    notes[(eco, side)] = ", with a level loaded report"
+                label = f"{info['title']} on {info[side]}'s RTL{notes.get((eco, side), '')}"
+                folder = os.path.join(args.work, f"{eco}_{side}")
+                results[(eco, side)] = run_bench(label, info["runs"], rtl, sources[eco], folder, info["config"])
     except (OSError, ValueError, KeyError, RuntimeError) as error:
         say(f"cannot check: {error}")
         say("FAIL")
@@ -79,25 +165,31 @@ def main():
 
     # Compare every run's outcome with the expected one
     misses = 0
+    count = 0
     lines = []
-    for plusargs, expected in RUNS.items():
-        name = run_name(plusargs)
-        for rtl, want in zip(("frozen", "patched"), expected):
-            if name not in results[rtl]:
-                say(f"FAIL {name} on the {rtl} RTL: no outcome in the report")
-                misses += 1
-                continue
-            status, text = results[rtl][name]
-            state = "ok  " if status == want else "FAIL"
-            misses += status != want
-            say(f"{state} {name} on the {rtl} RTL: {status} (expected {want}): {text[:160]}")
-            lines.append(f"{name.replace(',', '_').replace('=', '_')}_{rtl}={status}")
+    for eco in args.eco:
+        info = ECOS[eco]
+        for plusargs, expected in info["runs"].items():
+            name = run_name(plusargs)
+            for side in args.side:
+                want = expected[0] if side == "before" else expected[1]
+                where = f"{info['title']} {name} on {info[side]}'s RTL{notes.get((eco, side), '')}"
+                count += 1
+                if name not in results[(eco, side)]:
+                    say(f"FAIL {where}: no outcome in the report")
+                    misses += 1
+                    continue
+                status, text = results[(eco, side)][name]
+                state = "ok  " if status == want else "FAIL"
+                misses += status != want
+                say(f"{state} {where}: {status} (expected {want}): {text[:160]}")
+                lines.append(f"{figure_name(eco, plusargs, side)}={status}")
 
     os.makedirs(os.path.dirname(args.figures) or ".", exist_ok=True)
     with open(args.figures, "w") as out:
         out.write("\n".join(lines) + "\n")
         out.write(f"eco_runs_misses={misses}\n")
-    say(f"{len(RUNS)} runs on two RTLs, {misses} outcomes unlike the expected, written to {args.figures}")
+    say(f"{count} outcomes, {misses} unlike the expected, written to {args.figures}")
     if misses:
         say("FAIL")
         return 1
