@@ -47,7 +47,7 @@ proc load_eco_start {odb spef} {
   }
 }
 
-# Leaf nets of the core clock tree, each with its root net's name and its buffer's place
+# Leaf nets of the core clock tree, which drive only sinks, each with its root net's name and its buffer's place
 proc core_leaves {} {
   set leaves [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -59,10 +59,27 @@ proc core_leaves {} {
     if {$driver eq "NULL"} {
       continue
     }
+    # Nets of the tree's last levels that drive further buffers are not leaves
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffers 1
+        break
+      }
+    }
+    if {$buffers} {
+      continue
+    }
     lassign [[$driver getInst] getLocation] x y
     dict set leaves $name [list $root $x $y]
   }
   return $leaves
+}
+
+# Net on the input of a leaf's buffer
+proc leaf_parent {name} {
+  set buffer [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+  return [[[$buffer findITerm [input_pin $buffer]] getNet] getName]
 }
 
 # Total capacitance of a net at the slow corner, pins and wire, in fF

@@ -67,13 +67,13 @@ foreach inst $eco_cells {
 }
 legalize
 
-# Clock each new register from the nearest core clock leaf, up to the largest leaf load that the tree stage
-# built. A new sink adds its clock pin and the wire from the nearest sink already on the leaf. The sinks
-# beyond that load go to a new leaf buffer of the same master, driven from the same parent net.
+# Clock each new register from the nearest leaf among those that share a parent with its neighbour's leaf, so
+# that it arrives with its neighbour, up to the largest leaf load that the tree stage built. A new sink adds its
+# clock pin and the wire from the nearest sink already on the leaf. The sinks beyond that load go to a new leaf
+# buffer of the same master, driven from the same parent net.
 set wire_per_um 0.1716
 set clock_pin [get_property [lindex [get_lib_pins asap7sc7p5t_SEQ_RVT_SS*/SDFHx1_ASAP7_75t_R/CLK] 0] capacitance]
 set overflow [dict create]
-set added_load [dict create]
 set joined [dict create]
 foreach entry $eco_registers {
   lassign $entry inst neighbour_name
@@ -82,30 +82,30 @@ foreach entry $eco_registers {
   if {![dict exists $leaves [$old_net getName]]} {
     continue
   }
+  set parent [leaf_parent [$old_net getName]]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e12
   foreach net [dict keys $leaves] {
-    lassign [dict get $leaves $net] root bx by
-    if {$root ne [lindex [dict get $leaves [$old_net getName]] 0]} {
+    if {[leaf_parent $net] ne $parent} {
       continue
     }
+    lassign [dict get $leaves $net] root bx by
     set distance [expr {abs($x - $bx) + abs($y - $by)}]
-    if {$distance < $best_distance} {
+    set load [expr {[dict get $leaf_load $net] + $clock_pin + [nearest_sink $net $x $y] / 1000.0 * $wire_per_um}]
+    if {$distance < $best_distance && $load <= $largest} {
       set best $net
       set best_distance $distance
+      set best_load $load
     }
   }
-  set wire [expr {[nearest_sink $best $x $y] / 1000.0 * $wire_per_um}]
-  set load [expr {[dict get $leaf_load $best] + $clock_pin + $wire}]
-  set clock [[$inst findITerm CLK] getNet]
   [$inst findITerm CLK] disconnect
-  if {$load <= $largest} {
-    dict set leaf_load $best $load
+  if {$best ne ""} {
+    dict set leaf_load $best $best_load
     dict incr joined $best
     [$inst findITerm CLK] connect [$block findNet $best]
   } else {
-    dict lappend overflow $best $inst
+    dict lappend overflow [$old_net getName] $inst
   }
 }
 set new_buffers {}

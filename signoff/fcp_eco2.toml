@@ -20,9 +20,10 @@ start = "build/fcp_eco1/6_3_eco1.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["u_datapath.u_xbar_out.ahead_data[2]*", "u_datapath.u_xbar_out.ahead_info[2]*"]
-reason = "placeholder"
+reason = "the patch adds these registers as sinks of the core clock tree"
 
-# ECO 1's runs, on the twice-patched sources
+# ECO 1's runs, and ECO 2's: the stored backlog released where release 1.2 drops xbar_valid, the ENABLE write
+# swept over the end of the free list's load, and ENABLE written while new cells are taken two cycles apart
 [[extra_bench]]
 top = "fcp_tb"
 files = ["build/fcp_eco2/src/tb/fcp_tb_pkg.sv", "build/fcp_eco2/src/tb/fcp_tb_scoreboard.sv",
@@ -31,7 +32,9 @@ files = ["build/fcp_eco2/src/tb/fcp_tb_pkg.sv", "build/fcp_eco2/src/tb/fcp_tb_sc
          "build/fcp_eco2/src/tb/fcp_tb_checkers.sv", "build/fcp_eco2/src/tb/fcp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=adjacent_bb_scs +core_ps=1250", "+test=adjacent_link_reset +core_ps=1250",
-            "+test=adjacent_first_beats +core_ps=2500", "+test=grant_race"]
+            "+test=adjacent_first_beats +core_ps=2500", "+test=grant_race",
+            "+test=backlog_release +release_ps=6250", "+test=backlog_release +release_ps=9000",
+            "+test=enable_at_load", "+test=enable_in_traffic"]
 
 [[mode]]
 name = "func64"
