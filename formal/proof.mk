@@ -109,6 +109,7 @@ ROOM_NARROWED := "s/3'b110:  both_fit = beats_room\[4\];/3'b110:  both_fit = bea
 
 .PHONY: same-buffer-sources prove-same-buffer prove-same-buffer-fails
 
+# Rename release 2.0's module in a copy and check that only its module line changed
 same-buffer-sources: proof-sources
 	@mkdir -p $(SAME_BUFFER)
 	sed -e 's/^module fcp_xbar_out /module fcp_xbar_out_release20 /' $(RELEASE20_RTL)/fcp_xbar_out.sv \

@@ -163,3 +163,95 @@ the bank outputs are taken from the forwarder's and the macro models' code, and 
 ``fcp_forward``. That ``xbar_valid`` falls only when no lane has a unit ready, and the 16-beat lane-ready bound,
 are checked by bench runs, not here. The room proof on release 1.3 still rests on the decoder's two-beat rule,
 as on release 1.2.
+
+Output stage equal to release 2.0
+---------------------------------
+
+Release 1.3's ``fcp_xbar_out`` is meant to behave exactly as release 2.0's, with three-way selects and a decoded
+beat room (``beats_room``) in place of 2.0's indexed arrays and sums. ``make prove-same-buffer`` proves this by
+k-induction on the RTL of commit ``e14d1a1``. ``formal/same_buffer.sv`` instantiates both releases at 15 lanes,
+release 2.0's from a copy under ``build/proof/same_buffer`` whose module is renamed ``fcp_xbar_out_release20``
+(the target checks that only that line changed). Both copies take the same clock, reset and inputs, and the
+memories are mapped to registers before the proof.
+
+Every input is free in every cycle: the bank words, every field of a read, reads into a pair that is not ready,
+``read_queued`` and ``xbar_ready``. The result therefore holds for any forwarder, not only for the pair rule.
+
+==================================== ==========================================================================
+Assumption                           Reason
+==================================== ==========================================================================
+Core reset in the first cycle        The outputs are undefined until the first reset. Later resets are free.
+Registers that reset leaves alone    Their power-up values are arbitrary, and the comparison needs the same
+hold the same values in both copies  ones in both copies. They are taken after the first reset cycle, because
+after the first reset cycle          in that cycle release 2.0 reads past its three entries when its read
+(``same_kept``)                      pointer powers up at 3, and the free word it reads can reach the skid
+                                     buffer. A bounded run with the same values assumed at power-up instead
+                                     failed ``same_output`` at step 1 with ``ahead_read`` at 3 in both copies.
+==================================== ==========================================================================
+
+The registers that ``same_kept`` covers are the pair selects and words, the capture and pending information,
+``pending_older``, the buffer's entries, the skid entries and ``xbar_data``.
+
+======================= =====================================================================================
+Assertion               Holds in every cycle after the first reset cycle
+======================= =====================================================================================
+``same_pair_ready``     ``pair_ready`` is equal in both releases. Eight more assertions, ``same_xbar_valid``
+                        to ``same_ev_tx_frame``, do the same for ``xbar_valid``, ``xbar_data``, ``xbar_sof``,
+                        ``xbar_eof``, ``xbar_lane``, ``xbar_delim``, ``xbar_words`` and ``ev_tx_frame``.
+``same_pairs``          The pair registers, capture and pending state are equal.
+``same_ahead``          The three entries (data and information), both pointers, the count and the beats are
+                        equal.
+``same_serial``         ``half`` and ``waited`` are equal.
+``same_output``         The skid buffer, its pointers, ``skid_ready`` and the output register are equal.
+``same_steps``          The decisions taken from them are equal: ``move``, ``move_pair``, ``move_beats``,
+                        ``pop``, ``push``, ``start_wait``, ``capture_fits``, ``stays``, ``capturing``, the next
+                        count and beats, the head's information, the beat's data and information,
+                        ``out_load``, ``skid_push`` and ``skid_pop``.
+``pointers_in_range``   Release 2.0's ``ahead_write`` and ``ahead_read`` never hold 3.
+======================= =====================================================================================
+
+The register and decision assertions only strengthen the induction, which then closes in one step. Without
+``pointers_in_range`` release 2.0's reads past its entries would be free in the induction step.
+
+The mutant of ``make prove-same-buffer-fails`` changes one line of release 1.3's beat-room select, so that a
+two-beat word that moves while a two-beat word is captured and no beat leaves needs room for three beats
+instead of four (``3'b110:  both_fit = beats_room[3];``). The target's ``sed`` must change exactly that line.
+
+=========================== =================== =================================================== =====
+Target                      Task                Result                                              Time
+=========================== =================== =================================================== =====
+``prove-same-buffer``       ``eco2``            pass, successful proof by k-induction (yices,       30 s
+                                                depth 5, induction closing at one step)
+``prove-same-buffer-fails`` ``room_narrowed``   ``same_pair_ready`` and ``same_steps`` fail at      23 s
+                                                step 4
+=========================== =================== =================================================== =====
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: engine_0 did not produce any traces
+   summary: successful proof by k-induction.
+   same_buffer_eco2: pass, successful proof by k-induction (30 s)
+
+   buffer-mutants: wrote build/proof/buffer/fcp_xbar_out_room.sv, lines changed: 1
+   summary: engine_0 (smtbmc yices) returned FAIL for basecase
+   summary: engine_0 (smtbmc yices) returned FAIL for induction
+   summary:   failed assertion fcp_same_buffer.same_pair_ready at same_buffer.sv:151.7-151.64 step 4
+   summary:   failed assertion fcp_same_buffer.same_steps at same_buffer.sv:167.7-167.89 step 4
+   same_buffer_room_narrowed: fails as expected, failed assertion fcp_same_buffer.same_pair_ready (23 s)
+
+In the mutant's trace a one-beat word is read into pair 0 after reset, then two-beat words into pair 1 and pair
+0. At step 4 the buffer holds the one-beat word and waits its one cycle before the first beat, the word in pair
+1 moves, and pair 0 is capturing the second two-beat word, which would make five beats. Release 2.0 clears
+``pair_ready[0]`` and the mutant keeps it set.
+
+The times are the jobs' own, on the shared machine at a load average of about 9, and each target took about
+one second more with its source copies. At a load average of 11 the proof took 39 s. Each job runs its base case and induction step as two
+processes. Almost all of the time goes to the 256-bit entries, and a trial without the data words finished in
+2 s.
+
+The job does not cover the first reset cycle itself, in which the two releases may differ (see the
+assumption above), and it stops at the boundary of ``fcp_xbar_out``. Because it compares release 1.3 with
+release 2.0, it would carry over any fault of 2.0, whose own rules the buffer proof above and the bench runs
+cover. The free list's loaded report, the other half of ECO 2, is not part of this job.
