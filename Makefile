@@ -167,7 +167,8 @@ coverage:
 # What CI runs on every landing: the frozen design's checks, the checks of the newest base-grade release's
 # configuration on a patched copy of the sources, then the flow through global placement. The 1,200 MHz grade's
 # part and the proofs run beside it, with their output shown at the end.
-CI_PROOFS := prove-room prove-room-fails prove-room-eco2 prove-buffer prove-buffer-fails
+CI_PROOFS := prove-room prove-room-fails prove-room-eco2 prove-buffer prove-buffer-fails prove-same-buffer \
+  prove-same-buffer-fails
 ci:
 	python3 model/fcp_model.py --self-test
 	$(MAKE) --no-print-directory eco-source eco2-source fcp1200-source

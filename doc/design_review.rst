@@ -489,3 +489,66 @@ It found the four faults below.
        the SRAM inputs.
      - ``make fcp1200-classes`` (bank inputs on the final layout, ``runs/fcp1200_layout.rst``), as estimates on
        the typical-only SRAM view
+
+ECO 2 on the base grade (release 1.3)
+-------------------------------------
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+The section of the plan on ECO 2 was read against the requirements, the whole plan and the project's records,
+and worked against ordinary operation, limits, mode changes and the budgets, before any of its work began. It
+found no serious fault and the three below. It checked as sound that the three-word, four-beat buffer keeps
+release 2.0's rules and the 16-beat lane ready bound, that latencies do not change (cut-through 20.129 ns against
+23.1 ns), that ECO 1's read gap and credit take are untouched, that a latched loaded report fixes A1 through
+resets, Link Reset and an access right after a reset, the size (about 170 um2, utilization near 57.2%), core
+insertion (355.2 ps against 364.1 ps) and the longest chain (at most 1,555 flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A loaded report built as a level (the list loaded and the packer's spare cell valid) falls in traffic. A
+       9-beat frame's last beat opens a cell at t, the next first beat takes the spare at t+2 while the free
+       list's output is still empty, the spare is invalid at t+3, and an ``ENABLE`` written then is refused and
+       acknowledged. The lane stays off and its frames count as ``DROP_DISABLED``. A gate in the datapath would
+       also lie outside the room proof's harness.
+     - moderate
+     - The report is a register in ``fcp_free_list`` (``loaded_report``), set by the first ``cell_take`` after
+       the load and cleared only by a core reset. An ``ENABLE`` in the cycle after the first take still finds a
+       cell at the first beat.
+     - ``make prove-room-eco2`` (without the ``STATUS`` rule); the ``enable_in_traffic`` run, which passes on
+       release 1.3 and fails on a level report (``make eco-runs-fails``); the ``enable_at_load`` sweep
+   * - H2
+     - The third entry's 277 registers sit beside the 544 of entries 0 and 1 and add about 124 fF of clock pins
+       (0.448 fF each at SS) to their leaves before wire. A single 25 fF SRAM pin once moved a leaf from 353 ps
+       to between 301 and 498 ps. A new leaf buffer with sinks moved onto it breaks a ``[frozen]`` clock tree
+       whose except list names only new sinks and replaced cells, and without one, entries 0 and 1 arrive late
+       and the bank inputs (+82.3 ps) lose margin.
+     - moderate
+     - A stated limit on the load of a kept leaf, derived from the tree stage's own leaf loads, and beyond it a
+       new leaf buffer from the same parent, named in the except list with its moved sinks.
+     - the ECO's clock record (``runs/eco2_layout.rst``), the sign-off command's frozen and clocks checks, and
+       ``make check-clocks`` on the ECO layout
+   * - H3
+     - CI took 19 min 53 s on an idle machine after release 2.0. Adding ``fcp_eco2``'s bench and mutants, the
+       room proof on release 1.3 and two induction proofs to its serial part would take it well past 20 minutes.
+     - low
+     - CI checks the newest release of each grade, so ``fcp_eco2.toml`` replaces ``fcp_eco1.toml`` there, and
+       the proofs run beside the serial part.
+     - CI's recorded run time at the release commit (``runs/release.rst``)
+
+Release 1.3 closes A1, G5 and G8 in the 1,062.5 MHz grade, and its buffer is written with three-way selects, so
+G7 does not arise there. ``make eco-runs`` shows each fault on release 1.2's RTL and its absence on release 1.3's:
+the backlog released 6.25 ns and 9.00 ns late (G5, G8) and the ``ENABLE`` write swept over the end of the load
+with a credited first beat behind it (A1). The A1 row above says that no bench run reaches the case. The
+``enable_at_load`` run of ECO 2's bench patch reaches it on release 1.2 by completing a partner Link Reset and
+writing the allotment during the load, which breaks the software rule on purpose. Release 2.0 keeps A1 and G7
+until its next release: ``enable_at_load`` fails on release 2.0's RTL at 833.33 ps, so it is not in the grade's
+configuration. ``make prove-same-buffer`` proves release 1.3's crossbar output equal to release 2.0's from reset.

@@ -77,7 +77,7 @@ eco2-picture:
 ECO2_CHECKS = CHECKS_BUILD=$(ECO2_BUILD) CHECKS_STAGE=$(ECO2_FINAL) CHECKS_CHAINS=$(ECO2_BUILD)/scan_chains.txt \
   RATE_NETLIST=$(ECO2_BUILD)/$(ECO2_FINAL).v SYNTH_NETLIST=$(ECO2_BUILD)/1_synth.v \
   CLOCKS_SIGNOFF=build/signoff/fcp_eco2/report.json CHECKS_DESIGN=$(ECO2_SOURCE)/design.json
-ECO2_PROOFS ?= prove-room-eco2 prove-buffer
+ECO2_PROOFS ?= prove-room-eco2 prove-buffer prove-same-buffer
 .PHONY: checks-eco2 signoff-1.3
 checks-eco2:
 	@status=0; \
