@@ -58,3 +58,11 @@ fcp1200_check_refusals,2026-12-21,6_2_eco,,,,,,,"a57d460, release 2.0 clone: che
 fcp1200_review,2026-12-21,,,,,,,,"the grade plan review (G1 to G4, before layout) and the review of its scripts, patch and first placed timing (G6 to G9, before routing), each by a separate review pass; where each finding stands at release 2.0 (fcp1200_review.rst)"
 ci_after_release20_a,2026-12-21,3_3_place_global,,,,,,,"6c34d43: .ci/run in a clean clone with an empty HOME: FAILED after 12 min 51 s; the sign-off command's mutants check on fcp_eco1.toml could not start its own bench script (Text file busy), an intermittent fault of the command (release.rst)"
 ci_after_release20_b,2026-12-21,3_3_place_global,,,,,,,"022a902: .ci/run in a clean clone with an empty HOME on an idle machine: exit 0, 19 min 53 s (release.rst)"
+eco2_runs,2026-12-21,,,,,,,,"make eco-runs: backlog_release at 6.25 and 9.00 ns and enable_at_load fail on release 1.2's RTL, enable_in_traffic passes there; all four and ECO 1's four pass on release 1.3; ECO 1's runs still fail on 1.1 and pass on 1.2 (eco2_runs.rst)"
+eco2_backlog_sweep,2026-12-21,,,,,,,,"backlog_release swept 0 to 19 ns in 250 ps steps at 941.18 ps in both simulators: 19 of 77 fail on release 1.2 (6.00 to 10.50 ns), none on release 1.3 (eco2_runs.rst)"
+eco2_runs_fails,2026-12-21,,,,,,,,"make eco-runs-fails: refused release 1.2's RTL as 1.1's, release 1.3's as 1.2's, and release 1.3's with a level loaded report (enable_in_traffic fails in 4 of 12 rounds) (eco2_runs.rst)"
+eco2_room_proof,2026-12-21,,,,,,,,"make prove-room-eco2: the packer's room check and its mutant proved by k-induction on release 1.3 without the STATUS rule (21 s); a decided first beat reached at step 260; release 1.2's edge job passes to 300 steps on release 1.3; 67 s in all (eco2_proofs.rst)"
+eco2_buffer_proof,2026-12-21,,,,,,,,"make prove-buffer: read-ahead buffer invariants proved by k-induction on release 1.3 and release 2.0 (pointers never 3), four covers reached; make prove-buffer-fails: beats_bound, pointers_in_range and pair_kept fail on their three mutants (eco2_proofs.rst)"
+eco2_same_buffer_proof,2026-12-21,,,,,,,,"make prove-same-buffer: release 1.3's crossbar output equal to release 2.0's from reset by k-induction, 30 s; make prove-same-buffer-fails: same_pair_ready fails on a narrowed beat-room case (eco2_proofs.rst)"
+model_eco2,2026-12-21,,,,,,,,"make model at d8f780b: protocol, pipeline and pipeline_window4 pass with the recorded states, 488 s (model_eco2.rst)"
+eco2_mutants,2026-12-21,,,,,,,,"signoff run fcp_eco2.toml --only lock,design,bench,mutants: PASS, 30 of 30 and 16 of 20 caught, the four survivors of release 1.2 (tb/README.rst); a second draw (--seed 2) as a probe left 12 of 30 and 3 of 20 alive outside ECO 2's lines"
