@@ -157,36 +157,53 @@ foreach mode $modes {
 }
 set_mode func64
 
-# Repair slew, capacitance, fanout and setup on the new cells first, with every cell of the start untouched,
-# so that the clock tree and the start's cells stay as they are
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
+# Repair slew, capacitance, fanout and setup on the new cells, with every cell of the start untouched and
+# locked in place, so that the clock tree and the start's cells keep their masters and places
+proc hold_start {flag} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::before [$inst getName]]} {
+      $inst setDoNotTouch $flag
+      if {$flag && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend ::held_cells $inst
+      }
+    }
+  }
+  if {!$flag} {
+    foreach inst $::held_cells {
+      $inst setPlacementStatus PLACED
+    }
+    set ::held_cells {}
+  }
+  foreach pattern $::kept_cells {
+    set_dont_touch [get_cells $pattern]
   }
 }
+set held_cells {}
+hold_start 1
 set_opt_config -area_per_period 30
-repair_design
+repair_design -slew_margin 15
 legalize
 repair_timing -setup -skip_last_gasp -setup_margin 5
 legalize
 
-# Then let the start's cells change threshold only: same footprint, no moves, no new logic
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
-foreach pattern $kept_cells {
-  set_dont_touch [get_cells $pattern]
-}
-repair_timing -setup -match_cell_footprint -skip_cell_moves -skip_last_gasp -skip_gate_cloning -skip_pin_swap \
-  -skip_remap -skip_buffering -setup_margin 5
+# Then let the start's cells change threshold only, which keeps their footprints and places, and buffer the
+# nets that they drive, so that the new loads leave the start's own paths alone
+hold_start 0
+repair_timing -setup -sequence vt_swap,buffer -skip_last_gasp -setup_margin 5
+hold_start 1
 legalize
 
-# Repair hold in every mode at FF and SS with delay cells in free sites
-unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin 5 -hold_missed_only -match_cell_footprint -skip_cell_moves
+# Repair the new cells once more
+repair_timing -setup -skip_last_gasp -setup_margin 5
 legalize
+
+# Repair slew again and hold in every mode at FF and SS with delay cells in free sites
+repair_design -slew_margin 15
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+legalize
+hold_start 0
 
 set fh [open $build_dir/eco2_cells.tcl w]
 puts $fh "set eco_cell_names [list [lmap inst $eco_cells {$inst getName}]]"

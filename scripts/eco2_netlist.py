@@ -12,7 +12,7 @@ import sys
 PREFIX = "eco2_"
 CLOCK_PINS = {"CLK", "clk"}
 TRANSPARENT = re.compile(r"^(BUF|HB\d)")
-REUSE_FANOUT = 16
+REUSE_FANOUT = 8
 SYMMETRIC = re.compile(r"^(N?AND\d|N?OR\d|XN?OR\d|MAJI?|FA|HA)$")
 GROUPED = re.compile(r"^(AOI|OAI|AO|OA)\d+$")
 
@@ -385,6 +385,7 @@ def main():
         new_net = {}
         cells = []
         reused = set()
+        added_loads = {}
 
         def mapped(net):
             net = synth.alias.get(net, net)
@@ -406,12 +407,15 @@ def main():
                 if pin not in start_pins:
                     raise PatchError(f"{register} has no pin {pin} in the start")
                 return start_pins[pin]
-            # Reuse a start net only for a few loads, and keep the buffers of the synthesis, so that no start
-            # net takes a fanout that its driver was not sized for
+            # Reuse a start net only for a few loads in all, and keep the buffers of the synthesis, so that no
+            # start net takes a fanout that its driver was not sized for
             name, _ = synth.driver[net]
             key = (synth.values[net], synth.support[net])
             buffer = TRANSPARENT.match(family(synth.cells[name][0]))
-            if key in index and not rare(key[0]) and not buffer and len(synth.loads.get(net, [])) <= REUSE_FANOUT:
+            loads = len(synth.loads.get(net, []))
+            if key in index and not rare(key[0]) and not buffer and \
+                    added_loads.get(index[key][0], 0) + loads <= REUSE_FANOUT:
+                added_loads[index[key][0]] = added_loads.get(index[key][0], 0) + loads
                 reused.add(index[key][0])
                 return index[key][0]
             master, pins = synth.cells[name]
