@@ -82,6 +82,7 @@ ECO2_PROOFS ?= prove-room-eco2 prove-buffer prove-same-buffer
 checks-eco2:
 	@status=0; \
 	$(ECO2_MAKE) checks $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-eco2-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-runs || status=1; \
 	$(MAKE) --no-print-directory $(ECO2_PROOFS) || status=1; \
 	exit $$status
@@ -108,3 +109,25 @@ check-views:
 
 check-views-fails:
 	$(ECO2_MAKE) check-views-fails-build
+
+# Setup slack by path class at SS on release 1.2's final layout, and on ECO 2's layout placed and final
+.PHONY: eco2-classes classes-stage
+eco2-classes:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FCP_STAGE=$(ECO_FINAL) classes-stage
+	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FCP_STAGE=6_4_eco2_placed classes-stage
+	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FCP_STAGE=$(ECO2_FINAL) classes-stage
+
+classes-stage:
+	FCP_STAGE=$(FCP_STAGE) $(LAYOUT) flow/eco2_classes.tcl > $(BUILD)/classes_$(FCP_STAGE).log 2>&1 || \
+	  { tail -20 $(BUILD)/classes_$(FCP_STAGE).log; exit 1; }
+	@cat $(BUILD)/classes_$(FCP_STAGE).txt
+
+# The frozen table of fcp_eco2.toml, written from the netlist patch and the clock record, and its check
+.PHONY: eco2-frozen check-eco2-frozen
+eco2-frozen:
+	python3 scripts/eco2_frozen.py --report $(ECO2_BUILD)/patch.txt --leaves $(ECO2_BUILD)/eco2_clock_leaves.txt \
+	  --out signoff/fcp_eco2_frozen.toml
+
+check-eco2-frozen:
+	python3 scripts/eco2_frozen.py --report $(ECO2_BUILD)/patch.txt --leaves $(ECO2_BUILD)/eco2_clock_leaves.txt \
+	  --out signoff/fcp_eco2_frozen.toml --check

@@ -223,6 +223,31 @@ def main():
         if others:
             raise sim.CheckError(f"the reference holds state in cells that it cannot set: {', '.join(others)}")
         absent = [flop for flop in flops if reference_instances.get(flop, ("",))[0][:3] != "DFF"]
+
+        # Synthesis can name a register by another kind of reset than the layout's netlist does, which keeps the
+        # name of the layout it was patched into. Give the reference's copy the layout's name where the names
+        # differ only after the '$' and the match is unique.
+        by_base = {}
+        for name, (cell, _) in reference_instances.items():
+            if cell.startswith("DFF") and "$" in name:
+                by_base.setdefault(name.split("$")[0], []).append(name)
+        renames = {}
+        for flop in absent:
+            found = by_base.get(flop.split("$")[0], [])
+            if "$" in flop and len(found) == 1 and found[0] not in flops:
+                renames[found[0]] = flop
+        if renames:
+            text = open(reference).read()
+            for old, new in renames.items():
+                text = text.replace("\\" + old + " ", "\\" + new + " ")
+            reference = os.path.join(work, "reference_named.v")
+            with open(reference, "w") as out:
+                out.write(text)
+            reference_instances, _ = sim.read_netlist(reference)
+            registers = sorted(name for name, (cell, _) in reference_instances.items() if cell.startswith("DFF"))
+            sim.say(CHECK, f"{len(renames)} reference registers take the layout's name, such as "
+                           f"{next(iter(renames))} as {next(iter(renames.values()))}")
+            absent = [flop for flop in flops if reference_instances.get(flop, ("",))[0][:3] != "DFF"]
         if absent:
             raise sim.CheckError(f"{len(absent)} chain flops are no register of the reference, such as {absent[0]}")
         on_chains = set(flops)

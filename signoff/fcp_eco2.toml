@@ -1,7 +1,7 @@
 # Satinwood-FCP sign-off configuration of ECO 2 (release 1.3): the three-word read-ahead buffer and the latched
 # loaded report, on the release 1.2 layout
 
-include = "signoff/fcp.limits.toml"
+include = ["signoff/fcp.limits.toml", "signoff/fcp_eco2_frozen.toml"]
 design = "$design"
 
 # The twice-patched sources, their synthesis, and the layout of ECO 2 on the release 1.2 database
@@ -14,13 +14,26 @@ synth = "$build/1_synth.v"
 def = "$build/6_4_eco2.def"
 gds = "$build/6_4_eco2.gds"
 
-# ECO 2 starts from the final layout of release 1.2, which make rebuilds from the frozen scripts and ECO 1
-[frozen]
-start = "build/fcp_eco1/6_3_eco1.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "V8", "M9"]
-except = ["u_datapath.u_xbar_out.ahead_data[2]*", "u_datapath.u_xbar_out.ahead_info[2]*"]
-reason = "the patch adds these registers as sinks of the core clock tree"
+# ECO 2 starts from the final layout of release 1.2, which make rebuilds from the frozen scripts and ECO 1. Its
+# [frozen] table, with the new registers and the removed cells by name, is generated from the netlist patch
+# into signoff/fcp_eco2_frozen.toml.
+
+# The patch synthesizes to 3,141 cells (280 registers and 2,861 gates of their fan-in cones and of the changed
+# endpoints' cones), connects 5,471 nets and removes 1,908 cells (1,906 gates that its cones replace and two
+# registers). Repair may add up to half as many cells again, buffers and hold cells, and removes none, because
+# the start's cells stay locked. The router may move a neighbour's wire for each net that the patch or its
+# repair connects.
+[[goal]]
+figure = "cells_added"
+max = 4700
+
+[[goal]]
+figure = "cells_removed"
+max = 1908
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14000
 
 # ECO 1's runs, and ECO 2's: the stored backlog released where release 1.2 drops xbar_valid, the ENABLE write
 # swept over the end of the free list's load, and ENABLE written while new cells are taken two cycles apart
