@@ -552,3 +552,84 @@ with a credited first beat behind it (A1). The A1 row above says that no bench r
 writing the allotment during the load, which breaks the software rule on purpose. Release 2.0 keeps A1 and G7
 until its next release: ``enable_at_load`` fails on release 2.0's RTL at 833.33 ps, so it is not in the grade's
 configuration. ``make prove-same-buffer`` proves release 1.3's crossbar output equal to release 2.0's from reset.
+
+Review of the patch, its tests and the first placed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch, the bench and unit patches, the proofs, the layout scripts and the first placed timing (commit
+``ef7de33``) were reviewed before the adopted layout was routed, in a separate review pass that had no part in
+writing any of them. Its record, with what it read and ran, is ``runs/eco2_review.rst``. It found the RTL sound:
+the selects stay in range and equal release 2.0's rules, and the latched report closes A1 and refuses H1's level
+form through every reset. It found the nine faults below, which the commits after ``ef7de33`` answer as the last
+column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The placement at ``ef7de33`` changed 80 kept cells of release 1.2: 21 took another drive and 14 moved,
+       because the kit's Liberty names no footprints and the repair that was meant to swap thresholds resized
+       them.
+     - serious
+     - The start's cells are locked in place and untouched while the new cells are repaired, and may then change
+       only their threshold. The layout stage stops if a kept cell moves or changes drive, and
+       ``make check-eco2-kept`` holds the final DEF to it (refusing a copy with one cell moved by a site).
+     - ``make check-eco2-kept`` and ``check-eco2-kept-fails``; the sign-off command's frozen check
+   * - J2
+     - The placed slack was +5.7 ps on the bank inputs, +5.2 ps from ``xbar_ready`` and +5.2 ps in all, against
+       +82.3, +59.0 and +21.7 ps in release 1.2. The patch carries the forwarder's grant and the bank enables
+       whole, because they change through ``pair_ready``: 1,330 endpoints, far more cells than planned.
+     - serious
+     - Not narrowed. The new cells are now repaired with their own high-fanout nets buffered (fanout at most 32)
+       and the start's nets taking at most eight new loads each. The routed layout meets setup with +20.1 ps on
+       the flow's extraction, the bank inputs +43.1 ps and ``xbar_ready`` +30.0 ps at the adopted layout's
+       placement trial (``runs/eco2_layout.rst``). The patch stays larger than the plan's estimate.
+     - ``make eco2-classes`` (classes before, placed and final); the sign-off command's slack check
+   * - J3
+     - The local density around the output stage was not read before routing.
+     - moderate
+     - ``make eco2-density`` reads it per 10 um square on both DEFs and the layout record gives it. The router
+       finished with no violation.
+     - ``make eco2-density``; the sign-off command's routing check
+   * - J4
+     - ``fcp_eco2.toml``'s frozen except list missed eight new registers, the two removed pointers and the 1,906
+       removed gates, and it had no goals.
+     - moderate
+     - The frozen table is generated from the netlist patch (``make eco2-frozen``) and checked against it, and
+       the goals come from the patch's size.
+     - ``make check-eco2-frozen``; the sign-off command's frozen and goals checks
+   * - J5
+     - The buffer invariants job neither follows data nor holds the rules to release 2.0's, and the proof that
+       does was in neither CI nor the ECO's checks.
+     - moderate
+     - ``make prove-same-buffer`` and its refusal target are committed and run in CI and in ``checks-eco2``.
+     - ``make prove-same-buffer``, ``make prove-same-buffer-fails``
+   * - J6
+     - The proof record named the RTL before ``e14d1a1``.
+     - low
+     - The proofs were run again on the patch that is laid out, and the record says so.
+     - ``runs/eco2_proofs.rst``
+   * - J7
+     - The unit bench, which checks the latched report in every cycle, ran in neither CI nor the ECO's
+       sign-off, and ``enable_in_traffic`` does not check that it still reaches its cycle.
+     - low
+     - ``unit-eco2`` runs in ``checks-eco2``. The run's self-check is not added and stays a known weakness.
+     - ``make checks-eco2``
+   * - J8
+     - The clock record gave the limit and placed estimates only, no routed loads and no arrival shift of the
+       kept sinks.
+     - low
+     - ``make eco2-clock-record`` gives each leaf's load on both layouts' own extraction and the shift of every
+       kept sink's arrival at SS.
+     - ``make eco2-clock-record``; ``make check-clocks`` on the ECO layout
+   * - J9
+     - No project equivalence run showed the strict comparison that the in-range selects were written for.
+     - low
+     - The project's equivalence job ran on release 1.3's final netlist.
+     - ``runs/eco2_layout.rst``

@@ -82,7 +82,7 @@ ECO2_PROOFS ?= prove-room-eco2 prove-buffer prove-same-buffer
 checks-eco2:
 	@status=0; \
 	$(ECO2_MAKE) checks $(ECO2_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-eco2-frozen || status=1; \
+	$(MAKE) --no-print-directory check-eco2-frozen check-eco2-kept unit-eco2 eco2-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-runs || status=1; \
 	$(MAKE) --no-print-directory $(ECO2_PROOFS) || status=1; \
 	exit $$status
@@ -131,3 +131,52 @@ eco2-frozen:
 check-eco2-frozen:
 	python3 scripts/eco2_frozen.py --report $(ECO2_BUILD)/patch.txt --leaves $(ECO2_BUILD)/eco2_clock_leaves.txt \
 	  --out signoff/fcp_eco2_frozen.toml --check
+
+# Clock record of ECO 2: the loads of the leaves that took new sinks before and after, on each layout's own
+# extraction, and how far the kept sinks' arrivals moved at SS
+.PHONY: eco2-clock-record
+eco2-clock-record:
+	@mkdir -p $(ECO2_BUILD)/checks
+	FCP_CLOCK_LAYOUT=$(ECO_BUILD)/$(ECO_FINAL) FCP_CLOCK_OUT=$(ECO2_BUILD)/checks/clock_before.txt \
+	  $(ECO_LAYOUT) flow/eco2_clock_report.tcl > $(ECO2_BUILD)/checks/clock_before.log 2>&1
+	FCP_CLOCK_LAYOUT=$(ECO2_BUILD)/$(ECO2_FINAL) FCP_CLOCK_OUT=$(ECO2_BUILD)/checks/clock_after.txt \
+	  $(ECO_LAYOUT) flow/eco2_clock_report.tcl > $(ECO2_BUILD)/checks/clock_after.log 2>&1
+	python3 scripts/eco2_clock_record.py --before $(ECO2_BUILD)/checks/clock_before.txt \
+	  --after $(ECO2_BUILD)/checks/clock_after.txt --record $(ECO2_BUILD)/eco2_clock_leaves.txt \
+	  --out $(ECO2_BUILD)/checks/clock_leaves.txt
+
+# Cell density around the output stage before and after
+.PHONY: eco2-density
+eco2-density:
+	@mkdir -p $(ECO2_BUILD)/checks
+	python3 scripts/eco2_density.py --before $(ECO_BUILD)/$(ECO_FINAL).def --after $(ECO2_BUILD)/$(ECO2_FINAL).def \
+	  --out $(ECO2_BUILD)/checks/density.txt
+
+# No cell of release 1.2 moves or changes drive in ECO 2, and the check refuses a copy of the ECO's DEF with one
+# kept cell moved by one site
+.PHONY: check-eco2-kept check-eco2-kept-fails
+check-eco2-kept:
+	@mkdir -p $(ECO2_BUILD)/checks
+	python3 scripts/check_eco_kept.py --start $(ECO_BUILD)/$(ECO_FINAL).def --layout $(ECO2_BUILD)/$(ECO2_FINAL).def \
+	  --figures $(ECO2_BUILD)/checks/kept.txt
+
+check-eco2-kept-fails:
+	@mkdir -p build/checks
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'(- _44652_ \S+ \+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(ECO2_BUILD)/$(ECO2_FINAL).def build/checks/eco2_kept_moved.def
+	@if python3 scripts/check_eco_kept.py --start $(ECO_BUILD)/$(ECO_FINAL).def --layout build/checks/eco2_kept_moved.def \
+	  --figures build/checks/eco2_kept_moved.txt | grep "MISS _44652_"; then \
+	  echo "check-eco2-kept-fails: the layout with a kept cell moved was refused, as it must be"; \
+	else \
+	  echo "check-eco2-kept-fails: the layout with a kept cell moved was not refused"; exit 1; \
+	fi
+
+# Equivalence of release 1.3's synthesized netlist with its RTL, which must compare the reference's unknowns
+# strictly, because the patch reads no array past its end
+.PHONY: eco2-equivalence
+eco2-equivalence: eco2-source
+	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) EQ_STAGE=1_synth RTL="$(ECO2_RTL)" equivalence
+	@grep -q "^eqcheck: golden_x free" $(ECO2_BUILD)/equivalence_1_synth.log || \
+	  { echo "eco2-equivalence: the job did not compare unknowns strictly"; exit 1; }
+	@echo "eco2-equivalence: equivalent, with unknowns compared strictly"

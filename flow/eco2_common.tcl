@@ -52,7 +52,7 @@ proc core_leaves {} {
   set leaves [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![regexp {^clknet_leaf_\d+_(\S+)$} $name -> root]} {
+    if {![regexp {^(?:eco2_)?clknet_leaf_\d+_(\S+)$} $name -> root]} {
       continue
     }
     set driver [$net getFirstOutput]

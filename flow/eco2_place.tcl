@@ -68,10 +68,11 @@ foreach inst $eco_cells {
 legalize
 
 # Clock each new register from the nearest leaf among those that share a parent with its neighbour's leaf, so
-# that it arrives with its neighbour, up to the largest leaf load that the tree stage built. A new sink adds its
-# clock pin and the wire from the nearest sink already on the leaf. The sinks beyond that load go to a new leaf
-# buffer of the same master, driven from the same parent net.
-set wire_per_um 0.1716
+# that it arrives with its neighbour, up to the largest leaf load that the tree stage built. Each new sink counts
+# 1.2 fF: its clock pin (0.448 fF at SS) and the wire that a routed leaf gives it, which reached 1.0 fF a sink on a
+# seven-sink leaf of the first routed trial and 1.4 fF on a leaf that took one. The sinks beyond that load go to a
+# new leaf buffer of the same master, driven from the same parent net.
+set sink_load 1.2
 set clock_pin [get_property [lindex [get_lib_pins asap7sc7p5t_SEQ_RVT_SS*/SDFHx1_ASAP7_75t_R/CLK] 0] capacitance]
 set overflow [dict create]
 set joined [dict create]
@@ -92,7 +93,7 @@ foreach entry $eco_registers {
     }
     lassign [dict get $leaves $net] root bx by
     set distance [expr {abs($x - $bx) + abs($y - $by)}]
-    set load [expr {[dict get $leaf_load $net] + $clock_pin + [nearest_sink $net $x $y] / 1000.0 * $wire_per_um}]
+    set load [expr {[dict get $leaf_load $net] + $sink_load}]
     if {$distance < $best_distance && $load <= $largest} {
       set best $net
       set best_distance $distance
@@ -108,9 +109,13 @@ foreach entry $eco_registers {
     dict lappend overflow [$old_net getName] $inst
   }
 }
+# Split each leaf that new sinks would take past the limit: a new buffer of the same master on the same parent
+# takes the half of the leaf's flops, old and new, farthest from its buffer, so that both halves load alike
 set new_buffers {}
+set moved_sinks {}
 foreach net [dict keys $overflow] {
-  set leaf_buffer [[[$block findNet $net] getFirstOutput] getInst]
+  set leaf [$block findNet $net]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm [input_pin $leaf_buffer]] getNet]
   set name eco2_clkbuf_[string map {clknet_ {}} $net]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
@@ -118,19 +123,46 @@ foreach net [dict keys $overflow] {
   $leaf_net setSigType CLOCK
   [$buffer findITerm [input_pin $buffer]] connect $parent
   [$buffer findITerm [output_pin $buffer]] connect $leaf_net
+  lassign [$leaf_buffer getLocation] bx by
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  lappend sinks {*}[dict get $overflow $net]
+  set ranked {}
+  foreach inst $sinks {
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {abs($x - $bx) + abs($y - $by)}] $inst]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set half [expr {[llength $ranked] / 2}]
   set xs {}
   set ys {}
-  foreach inst [dict get $overflow $net] {
-    [$inst findITerm CLK] connect $leaf_net
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+  foreach entry $ranked {
+    set inst [lindex $entry 1]
+    set clock [$inst findITerm CLK]
+    if {[llength $xs] < $half} {
+      if {[$clock getNet] ne "NULL"} {
+        $clock disconnect
+        if {[dict exists $::before [$inst getName]]} {
+          lappend moved_sinks [$inst getName]
+        }
+      }
+      $clock connect $leaf_net
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } elseif {[$clock getNet] eq "NULL"} {
+      $clock connect $leaf
+    }
   }
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
   lappend new_buffers $buffer
   lappend eco_cells $buffer
-  puts "eco2: new leaf buffer $name on [$parent getName] takes [llength [dict get $overflow $net]] sinks beyond $net"
+  puts "eco2: new leaf buffer $name on [$parent getName] takes $half of the [llength $ranked] sinks of $net"
 }
 legalize
 
@@ -138,13 +170,16 @@ legalize
 set out [open $build_dir/eco2_clock_leaves.txt w]
 puts $out [format "leaf_load_limit_fF %.2f" $largest]
 puts $out [format "clock_pin_fF %.3f" $clock_pin]
-puts $out "wire_fF_per_um $wire_per_um"
+puts $out [format "sink_load_fF %.3f" $sink_load]
 foreach net [lsort [dict keys $joined]] {
   puts $out [format "leaf %s sinks_added %d load_estimate_fF %.2f" $net [dict get $joined $net] [dict get $leaf_load $net]]
 }
 foreach buffer $new_buffers {
   set net [[$buffer findITerm [output_pin $buffer]] getNet]
   puts $out "new_leaf_buffer [$buffer getName] [[$buffer getMaster] getName] sinks [expr {[llength [$net getITerms]] - 1}]"
+}
+foreach name $moved_sinks {
+  puts $out "moved_sink $name"
 }
 close $out
 puts [exec cat $build_dir/eco2_clock_leaves.txt]
@@ -182,7 +217,8 @@ proc hold_start {flag} {
 set held_cells {}
 hold_start 1
 set_opt_config -area_per_period 30
-repair_design -slew_margin 15
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 25
 legalize
 repair_timing -setup -skip_last_gasp -setup_margin 5
 legalize
@@ -199,7 +235,7 @@ repair_timing -setup -skip_last_gasp -setup_margin 5
 legalize
 
 # Repair slew again and hold in every mode at FF and SS with delay cells in free sites
-repair_design -slew_margin 15
+repair_design -slew_margin 25
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
 legalize

@@ -58,6 +58,8 @@ set added 0
 set removed 0
 set resized 0
 set moved 0
+set redriven {}
+set shifted {}
 set now [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,11 +71,19 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] x y master orient
-  if {[[$inst getMaster] getName] ne $master} {
+  if {[regexp {FILL|DECAP|TAP} $master]} {
+    continue
+  }
+  set now_master [[$inst getMaster] getName]
+  if {$now_master ne $master} {
     incr resized
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $now_master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      lappend redriven $name
+    }
   }
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
     incr moved
+    lappend shifted $name
   }
 }
 foreach name [dict keys $before] {
@@ -85,12 +95,18 @@ foreach name [dict keys $before] {
 set out [open $build_dir/6_4_eco2_changes.txt w]
 puts $out "cells_added $added"
 puts $out "cells_removed $removed"
-puts $out "cells_resized $resized"
+puts $out "cells_threshold_swapped $resized"
 puts $out "cells_moved $moved"
 puts $out "nets_routed_again [dict size $touched]"
 puts $out "antennas $antennas"
 close $out
 puts [exec cat $build_dir/6_4_eco2_changes.txt]
+
+# A cell of the start may change its threshold only
+if {[llength $redriven] || [llength $shifted]} {
+  error "eco2: [llength $redriven] cells of the start changed drive and [llength $shifted] moved, such as\
+    [lindex [concat $redriven $shifted] 0]"
+}
 save_stage 6_4_eco2
 
 # Extract and time the patched layout

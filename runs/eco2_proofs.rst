@@ -255,3 +255,21 @@ The job does not cover the first reset cycle itself, in which the two releases m
 assumption above), and it stops at the boundary of ``fcp_xbar_out``. Because it compares release 1.3 with
 release 2.0, it would carry over any fault of 2.0, whose own rules the buffer proof above and the bench runs
 cover. The free list's loaded report, the other half of ECO 2, is not part of this job.
+
+Runs on the patch that is laid out
+----------------------------------
+
+The room decode of the read-ahead buffer was rewritten in ``e14d1a1``, after the first runs above. Every proof of
+this record was run again on that RTL, which is the one laid out for release 1.3:
+
+================================ ============================================================= ========
+Target                           Result                                                        Seconds
+================================ ============================================================= ========
+``make prove-buffer``            ``buffer_eco2`` and ``buffer_fcp1200`` pass by k-induction,    8, 12,
+                                 both covers reached                                           1, 2
+``make prove-buffer-fails``      ``beats_bound``, ``pointers_in_range`` and ``pair_kept`` fail  13, 20,
+                                 on their mutants (the four-beat mutant now changes one line)  11
+``make prove-room-eco2``         ``room_eco2`` passes by k-induction, ``decided_never`` reached, 25, 26,
+                                 the edge job passes                                           39
+``make prove-same-buffer``       see the section above                                         30
+================================ ============================================================= ========

@@ -28,10 +28,13 @@ def table(report, leaves):
 
     # New leaf buffers and the sinks moved onto them, from the clock record
     buffers = []
+    moved = []
     for line in open(leaves):
         words = line.split()
         if words[:1] == ["new_leaf_buffer"]:
             buffers.append(words[1])
+        elif words[:1] == ["moved_sink"]:
+            moved.append(words[1])
 
     lines = [HEADER]
     lines.append("[frozen]")
@@ -39,16 +42,16 @@ def table(report, leaves):
     lines.append('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]')
     lines.append('layers = ["M8", "V8", "M9"]')
     lines.append(f"# {len(added)} registers that the patch adds, as sinks of the core clock leaves, "
-                 f"{len(buffers)} new leaf buffers,")
+                 f"{len(buffers)} new leaf buffers with the {len(moved)} kept sinks moved onto them,")
     lines.append(f"# and the {len(removed)} cells that the patch removes: the gates whose logic the new cones "
                  f"replace, and the two")
     lines.append("# one-bit buffer pointers that become two-bit ones")
     lines.append("except = [")
-    for name in sorted(added) + buffers + sorted(removed):
+    for name in sorted(added) + buffers + sorted(moved) + sorted(removed):
         lines.append(f'  "{name}",')
     lines.append("]")
     lines.append('reason = "the patch adds the third buffer entry, its beat count, two-bit pointers and the loaded report '
-                 'as new sinks of the core clock leaves beside the registers that they extend, and removes the gates '
+                 'as new sinks of the core clock leaves beside the registers that they extend, splits each leaf that they would take past the load limit with a new leaf buffer on the same parent that takes half its sinks, and removes the gates '
                  'that its new cones replace and the two one-bit pointers; every other cell, its place and the clock '
                  'tree are kept"')
     return "\n".join(lines) + "\n"

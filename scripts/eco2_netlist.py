@@ -395,6 +395,11 @@ def main():
             if signature[0] == "port":
                 if net not in start.ports and net not in start.loads:
                     raise PatchError(f"net {net} of the patch is no port of the start")
+                # Take an input after its port buffer, as the start's logic does
+                loads = start.loads.get(net, [])
+                if start.ports.get(net) == "input" and len(loads) == 1 and \
+                        family(start.cells[loads[0][0]][0]).startswith("BUF"):
+                    return start.outputs(loads[0][0])[0]
                 return net
             if signature[0] == "reg":
                 _, register, pin = signature
