@@ -8,17 +8,48 @@ the resets and the test controls are on the north edge. This page gives what you
 can rely on. The ports and their behaviour are specified in *Satinwood-FCP interface*, and the floorplan is derived
 in *Physical design*.
 
+Release 1.3 is the current release of the 1,062.5 MHz grade. It is the routed layout of release 1.2 with a
+second functional ECO, which changes the function in two places (*Satinwood-FCP interface*, Speed grades). The
+read-ahead buffer at the crossbar output holds three words and at most four beats, so that ``xbar_valid`` falls
+only when no lane has a unit ready. ``STATUS`` bit 0 (free list loaded) is now a register that the packer's
+first cell take sets, and it rises at core edge 259 after a core reset instead of 256. An ``ENABLE`` write that
+is taken can then no longer race the packer's first cell, so the rule that releases 1.2 and 2.0 set for software
+(*Satinwood-FCP interface*, Register port) is not needed from release 1.3 on.
+
+Nothing changes at the functional ports, in the pins, their order or the outline, in the SRAM places or in the
+power grid on M8 and M9. The sign-off command holds all of these against the final DEF of release 1.2, and
+releases 1.2, 1.3 and 2.0 share one abstract, so a chip built for release 1.2 takes release 1.3 without a
+floorplan change. What changes for you is listed below.
+
+=============== ==================================================================================================
+Item            Release 1.3 against release 1.2
+=============== ==================================================================================================
+Scan chains     Chains 0 and 1 are longer. Generate the patterns again (Scan).
+Power-on        ``STATUS`` bit 0 rises 259 core cycles after the core reset ends, not 256 (Resets).
+Hand-off views  The netlist, parasitics, timing views and GDS are written from ECO 2's database. Read release
+                1.3's own (Hand-off views).
+Clock trees     Release 1.2's trees, with the new registers on their leaf nets. Balance to the arrivals of
+                release 1.3's sign-off run (Clocks).
+=============== ==================================================================================================
+
+ECO 2 adds 280 scan flip-flops: the third buffer entry (256 data and 16 information bits), a 3-bit beat count,
+2-bit read and write pointers in place of two 1-bit ones, and the loaded report. It removes the two 1-bit
+pointers and 1,906 gates whose logic its new cones replace. Its synthesized patch has 3,141 cells, and repair
+adds buffers and hold cells to it. The final cell counts are given in ``runs/eco2_layout.rst``. The new cells
+stand in free sites around the crossbar output stage. Every cell of release 1.2 that the ECO keeps has its
+place, orientation and cell as before, and only its threshold may have changed (``make check-eco2-kept``).
+
 Release 1.2 is the layout of release 1.1 with one functional ECO, which the specification describes under
 Frame FIFO read gap: the core takes at most one frame FIFO entry in two core cycles, and the credit manager
 takes a frame's credit on the credit that the packer saw. Nothing changed at the functional ports, in the pins,
 their order or the outline, in the clock pins' loads or in the power grid on M8 and M9, so a chip built around
-release 1.1 takes release 1.2 without change. The scan chains did change (see Scan), and the timing views are
+release 1.1 takes release 1.2 without change. The scan chains did change (see Scan), and the timing views were
 rebuilt from the ECO's database.
 
-The release 1.1 layout has no spare cells, so the ECO places new ones. It adds 44 cells in the rows' free sites,
-16 scan flip-flops and 28 gates, with every other cell locked in place, and takes out and puts back only the fill
+The release 1.1 layout has no spare cells, so that ECO placed new ones. It added 44 cells in the rows' free sites,
+16 scan flip-flops and 28 gates, with every other cell locked in place, and took out and put back only the fill
 around them. The new flip-flops hang on the clock tree's existing leaf nets, beside the registers that feed them,
-so the tree's buffers and its insertion delay are unchanged. The sign-off figures of both releases are in the
+so the tree's buffers and its insertion delay were unchanged. The sign-off figures of each release are in the
 README.
 
 Clocks
@@ -84,6 +115,13 @@ The sign-off run's own mean arrivals at SS are 355.1 ps for ``core_clk``, 415.4 
 415.6 ps for ``lnk32_clk`` in func32 and 187.9 ps for ``mgmt_clk``. In shift and capture the mean of
 ``scan_clk`` over every register is 503.6 ps.
 
+Release 1.3 keeps the clock trees of release 1.2, their buffers and their places. ECO 2 hangs each new register
+on an existing ``core_clk`` leaf net and lets no leaf's load grow past 38.81 fF, the largest load that the tree
+stage gave a leaf on release 1.2's extraction. A leaf that the new registers would take past that load is split
+by a new buffer on the same parent net, and ``build/fcp_eco2/eco2_clock_leaves.txt`` lists every such buffer.
+The insertion delay and skew of release 1.3, and the sign-off run's own mean arrivals to which you balance your
+trees for that release, are given in its sign-off record, ``runs/signoff_eco2.rst``.
+
 Link clocks and rate switch
 ---------------------------
 
@@ -127,8 +165,9 @@ At power-on, bring the block up in this order:
 2. Assert ``rst_core_n``, ``rst_lnk_n`` and ``rst_mgmt_n`` together and hold them for at least 100 ns. The rate mux
    is reset only while ``rst_core_n`` and ``rst_lnk_n`` are both low.
 3. Release the three pins in any order.
-4. Wait until ``STATUS`` bit 0 shows the free list loaded, which takes 256 core cycles after the core reset ends,
-   and then write ``LANE_CFG`` for each lane. A lane enable written earlier is refused.
+4. Wait until ``STATUS`` bit 0 shows the free list loaded, which takes 259 core cycles after the core reset ends
+   in release 1.3 (256 in releases 1.2 and 2.0), and then write ``LANE_CFG`` for each lane. A lane enable written
+   earlier is refused.
 5. When ``lnk_reset_req`` rises, perform the Link Reset described in the next section. This step need not
    wait for step 4.
 
@@ -160,8 +199,8 @@ Link Reset
 ----------
 
 The block asks for a Link Reset with ``lnk_reset_req`` after every core or link reset and after software writes 1
-to ``LINK_CTRL.LR_REQ``. It raises the request only once the free list has loaded and no frame is held or being
-received, and gives no credit while ``LR_REQ`` is 1. Your port must keep these rules:
+to ``LINK_CTRL.LR_REQ``. It raises the request only once ``STATUS`` reports the free list loaded and no frame is
+held or being received, and gives no credit while ``LR_REQ`` is 1. Your port must keep these rules:
 
 - Advertise a login BB_Credit of 0 on every lane. The partner then starts with no credit for this block, and the
   block gives credit with VC_RDY up to each lane's allotment.
@@ -245,27 +284,35 @@ the link, crossbar and register ports, ``scan_in`` and ``scan_out``. The reset p
 asynchronous in both modes. Each mode holds ``test_mode`` and ``scan_en`` constant, so neither is timed. Change
 ``scan_en`` at least one ``scan_clk`` period ahead of the edge that should shift or capture.
 
-======= ======== ================== ================== ================
-Chain   Domain   Length, 1.1        Length, 1.2        ``scan_out``, 1.2
-======= ======== ================== ================== ================
-0       core     1,268              1,269              inverted
-1       core     1,268              1,273              inverted
-2       core     1,268              1,278              true
-3       core     1,266              1,266              true
-4       link     1,246              1,246              true
-5       link     1,246              1,246              true
-6       link     1,246              1,246              true
-7       mgmt     63                 63                 inverted
-======= ======== ================== ================== ================
+======= ======== ============ ============ ================== ============ ==================
+Chain   Domain   Length, 1.1  Length, 1.2  ``scan_out``, 1.2  Length, 1.3  ``scan_out``, 1.3
+======= ======== ============ ============ ================== ============ ==================
+0       core     1,268        1,269        inverted           1,447        inverted
+1       core     1,268        1,273        inverted           1,373        inverted
+2       core     1,268        1,278        true               1,278        true
+3       core     1,266        1,266        true               1,266        true
+4       link     1,246        1,246        true               1,246        true
+5       link     1,246        1,246        true               1,246        true
+6       link     1,246        1,246        true               1,246        true
+7       mgmt     63           63           inverted           63           inverted
+======= ======== ============ ============ ================== ============ ==================
 
 ASAP7's scan flip-flop has only an inverting output (QN), and the chains are stitched from QN to the next scan
 input, so the data inverts at every stage. A chain of odd length therefore shows its input inverted at
 ``scan_out``. The ECO of release 1.2 stitches each of its 16 flip-flops into the chain of the register that feeds
 it, right after that register, so chains 0, 1 and 2 are longer than in release 1.1 and chains 0 and 1 now invert.
-Generate the test patterns again from the release 1.2 netlist and chain list. The netlist carries the inversion for pattern generation, and the
-stitching step writes the order of every chain and the polarity of its ``scan_out`` to ``scan_chains.txt`` in the
-build folder (``build/fcp_eco1`` for release 1.2, where the ECO writes its own). The scan shift check of ``make checks`` shifts a marker through every chain of the netlist and
-compares the length and polarity that it measures with that list.
+
+ECO 2 stitches each of its 280 new flip-flops into a core chain right after a neighbour. Each bit of the third
+buffer entry follows the same bit of the second entry, and the beat count, the pointers and the loaded report
+follow a register of their own module. The two 1-bit pointers that it removes are bridged. Chain 0 grows by 178
+flops and chain 1 by 100. Both still have an odd length and invert, and chains 2 to 7 are as in release 1.2.
+
+Generate the test patterns again for each release from its own netlist and chain list. The netlist carries the
+inversion for pattern generation, and the stitching step writes the order of every chain and the polarity of its
+``scan_out`` to ``scan_chains.txt`` in the build folder: ``build/fcp_eco2/scan_chains.txt`` for release 1.3 and
+``build/fcp_eco1/scan_chains.txt`` for release 1.2, where each ECO writes its own. The scan shift check of
+``make checks`` shifts a marker through every chain of the netlist and compares the length and polarity that it
+measures with that list.
 
 Thirty-two flip-flops stay off the chains, because a shift through them would stop the link clock or reset a
 domain. They are the rate mux's four (``u_rate_mux.u_req64``, ``u_req32``, ``u_en64`` and ``u_en32``) and the four
@@ -287,10 +334,12 @@ IR-drop analysis.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of release 1.2 from the ECO's routed database into
-``build/fcp_eco1/views``, and ``make check-views`` reads each of them back and compares it with the block.
-``make views-1.1`` builds those of release 1.1 into ``build/fcp/views``. The views are built from the committed
-scripts and are not committed.
+``make views`` builds the hand-off views of release 1.3 from ECO 2's routed database into
+``build/fcp_eco2/views``, those of release 1.2 into ``build/fcp_eco1/views`` (``make views-1.2`` alone) and those
+of the 1,200 MHz grade. ``make check-views`` reads the views of releases 1.3 and 2.0 back and compares each with
+its block, and fails unless the abstracts of releases 1.2, 1.3 and 2.0 are the same file. ``make views-1.1``
+builds those of release 1.1 into ``build/fcp/views``. The views are built from the committed scripts and are not
+committed.
 
 =============================== ==================================================================================
 File                            Content
@@ -348,8 +397,8 @@ The block is also built for chips whose crossbar runs at 1,200 MHz. That grade i
 its crossbar output (*Satinwood-FCP interface*, Speed grades). Every port, register and procedure on this page
 applies to it, and every bound of the interface page holds. Lane interleaving at the crossbar and the cycle of a
 credit request can differ by a few cycles from release 1.2's. Times counted in core cycles are shorter, and the
-figures that rest on the core clock or on the layout change as this section says. Release 1.2 stays the
-1,062.5 MHz grade, and release 2.0 is the first release of the 1,200 MHz grade.
+figures that rest on the core clock or on the layout change as this section says. Release 1.3 is the current
+release of the 1,062.5 MHz grade, and release 2.0 is the first release of the 1,200 MHz grade.
 
 What stays
 ~~~~~~~~~~

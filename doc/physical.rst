@@ -235,6 +235,83 @@ again every net that a new or changed cell touches, fills the rows and extracts 
 configuration ``signoff/fcp_eco1.toml`` holds the result to the release 1.1 layout in its frozen table, and bounds
 the cells added and removed and the nets routed again from the patch's own size.
 
+ECO 2 (release 1.3)
+-------------------
+
+Release 1.3 is a second functional ECO on the routed database of release 1.2, made by ``make eco2`` in
+``build/fcp_eco2``. It gives the crossbar output a read-ahead buffer of three words and at most four beats and
+makes the free list's loaded report a register (*Satinwood-FCP interface*, Speed grades). As in the first ECO,
+the floorplan and the grid stay as they were signed off, every kept cell keeps its place and changes at most its
+threshold, and the clock trees keep every buffer. ``eco/eco2_rtl.patch`` applies after ``eco/rtl.patch`` to a copy of the frozen RTL, and
+the copy is synthesized with the frozen settings, guided by the record of how release 1.2's synthesis built each
+operator.
+
+The patch also changes endpoints outside the buffer, among them the forwarder's grant, the four bank enables and
+the register file's ``ENABLE`` bits, so it is not carried over by a rule for each change as the first ECO's was.
+``scripts/eco2_netlist.py`` finds it by simulating three netlists on the same 4,096 random values at every
+register, macro output and input port: the routed netlist of release 1.2, the synthesis of release 1.2's RTL and
+the synthesis of the patched RTL.
+
+- Registers keep their RTL names in both syntheses. A register that only the patched synthesis has is added, and
+  one that only release 1.2's synthesis has is removed.
+- A register or macro input is a changed endpoint when its values, or the registers and ports on which it
+  depends, differ between the two syntheses.
+- The logic of each changed endpoint is copied from the patched synthesis back to registers and ports. Where a
+  net of release 1.2 gives the same values from the same registers and ports, that net is used instead of a
+  copy, for at most eight new loads on any one net, so that no kept driver takes a load that it was not sized
+  for. A net that is seldom 0 or seldom 1 in the vectors is never matched this way, because its values tell too
+  little of its logic.
+- Gates of release 1.2 that are left without a load are removed.
+
+The patch adds 3,141 cells (280 scan flip-flops and 2,861 gates) and removes 1,908 (two registers and 1,906
+gates). ``build/fcp_eco2/patch.txt`` lists its changed endpoints, cells and moved pins.
+
+The ECO stage (``flow/eco2_place.tcl`` and ``flow/eco2_route.tcl``) takes out the fill and applies the patch to
+release 1.2's database. Every cell of release 1.2 stays locked while new cells are placed and legalized. Each new
+cell is first set at the middle of the placed pins that it connects to, in several passes so that cells joined
+only to new cells follow them, and nets of more than 32 pins count only for a cell that has no other neighbour.
+Legalization then puts the new cells into the nearest free sites, which lie around ``u_datapath.u_xbar_out``,
+between the pair registers under the banks and the crossbar pins on the south edge. ``make eco2-density``
+records the cell density around the output stage before and after.
+
+Repair keeps a setup margin of 5 ps in every mode and runs in this order:
+
+1. Slew, capacitance, fanout and setup on the new cells only, with every kept cell untouched.
+2. Setup on the kept cells by threshold swaps alone, which keep their footprints and places, and by buffers on
+   the nets that they drive.
+3. Setup on the new cells once more.
+4. Slew again, and hold in every mode at SS and FF on the ends that miss the 5 ps margin, with the kit's hold
+   cells in free sites and no cell moved.
+
+Every net whose pins were added, moved or changed is then routed again, the fill is put back and the layout is
+extracted. The stage stops when a kept cell has moved or changed its drive, and ``make check-eco2-kept`` holds
+every kept cell's place, orientation and cell to release 1.2's final DEF, its threshold aside.
+
+The new registers are sinks of ``core_clk`` on the tree's existing leaf nets. A leaf may take new sinks up to
+38.81 fF, the largest load that the tree stage gave a leaf on release 1.2's extraction, so that no leaf carries
+more than the tree was built for. Each new register joins the nearest leaf that stays within that limit with it,
+counting its clock pin (0.448 fF at SS) and its wire, and at least 1.2 fF for each new sink. A register that fits
+on no leaf goes to a new leaf buffer of the same cell as its neighbour's leaf buffer, driven from the same parent
+net. The new buffer takes the half of that leaf's flip-flops, old and new, that lie farthest from the old
+buffer, so that both halves carry about the same load, and it is placed at their middle. The stage writes the
+limit, the loads and any new buffer to ``build/fcp_eco2/eco2_clock_leaves.txt``. ``make eco2-clock-record`` gives
+the load of every leaf that took new sinks, before and after, and how far the kept sinks' arrivals moved at SS.
+
+Each new flip-flop is the scan twin of the synthesized one, with the scan enable of a neighbour, and is stitched
+into the neighbour's chain right after it. Each bit of the third buffer entry follows the same bit of the second
+entry, and the beat count, the pointers and the loaded report follow a register of their own module. The two
+removed registers are bridged, and the patch is refused when a chain would pass 2,000 flops. The chains are
+written to ``build/fcp_eco2/scan_chains.txt``, and their lengths are given in the integration notes, Scan.
+
+The sign-off configuration ``signoff/fcp_eco2.toml`` includes the locked limits. Its frozen table, which
+``make eco2-frozen`` writes from the patch report and the clock record, starts from release 1.2's final DEF and
+keeps the ports, the pins and their order, the outline, the placement, the clock tree and the layers M8, V8 and
+M9. It excepts only the new sinks, any new leaf buffer with the sinks moved onto it, and the removed cells, and
+gives the reason. Its goals bound the cells added and removed and the nets routed again from the patch's size,
+with room for repair. The review of the placed ECO before routing is recorded in ``runs/eco2_review.rst``, and the
+layout's figures (final cell counts, threshold swaps, nets routed again, slack and clock leaf loads) in
+``runs/eco2_layout.rst``.
+
 The 1,200 MHz grade
 -------------------
 
