@@ -68,11 +68,12 @@ foreach inst $eco_cells {
 legalize
 
 # Clock each new register from the nearest leaf among those that share a parent with its neighbour's leaf, so
-# that it arrives with its neighbour, up to the largest leaf load that the tree stage built. Each new sink counts
-# 1.2 fF: its clock pin (0.448 fF at SS) and the wire that a routed leaf gives it, which reached 1.0 fF a sink on a
-# seven-sink leaf of the first routed trial and 1.4 fF on a leaf that took one. The sinks beyond that load go to a
-# new leaf buffer of the same master, driven from the same parent net.
-set sink_load 1.2
+# that it arrives with its neighbour, up to the largest leaf load that the tree stage built (38.81 fF on release
+# 1.2). A new sink counts its clock pin (0.448 fF at SS) and the wire from the nearest sink of the leaf, and at
+# least 0.8 fF: on the first routed trial the leaves that took several new sinks gained 0.64 to 1.0 fF a sink, and
+# 0.75 fF on average. The sinks beyond that load split their leaf with a new leaf buffer on the same parent.
+set wire_per_um 0.1716
+set sink_floor 0.8
 set clock_pin [get_property [lindex [get_lib_pins asap7sc7p5t_SEQ_RVT_SS*/SDFHx1_ASAP7_75t_R/CLK] 0] capacitance]
 set overflow [dict create]
 set joined [dict create]
@@ -93,7 +94,8 @@ foreach entry $eco_registers {
     }
     lassign [dict get $leaves $net] root bx by
     set distance [expr {abs($x - $bx) + abs($y - $by)}]
-    set load [expr {[dict get $leaf_load $net] + $sink_load}]
+    set wire [expr {[nearest_sink $net $x $y] / 1000.0 * $wire_per_um}]
+    set load [expr {[dict get $leaf_load $net] + max($sink_floor, $clock_pin + $wire)}]
     if {$distance < $best_distance && $load <= $largest} {
       set best $net
       set best_distance $distance
@@ -109,6 +111,7 @@ foreach entry $eco_registers {
     dict lappend overflow [$old_net getName] $inst
   }
 }
+
 # Split each leaf that new sinks would take past the limit: a new buffer of the same master on the same parent
 # takes the half of the leaf's flops, old and new, farthest from its buffer, so that both halves load alike
 set new_buffers {}
@@ -170,7 +173,8 @@ legalize
 set out [open $build_dir/eco2_clock_leaves.txt w]
 puts $out [format "leaf_load_limit_fF %.2f" $largest]
 puts $out [format "clock_pin_fF %.3f" $clock_pin]
-puts $out [format "sink_load_fF %.3f" $sink_load]
+puts $out [format "sink_floor_fF %.3f" $sink_floor]
+puts $out "wire_fF_per_um $wire_per_um"
 foreach net [lsort [dict keys $joined]] {
   puts $out [format "leaf %s sinks_added %d load_estimate_fF %.2f" $net [dict get $joined $net] [dict get $leaf_load $net]]
 }
