@@ -587,9 +587,9 @@ column says.
        whole, because they change through ``pair_ready``: 1,330 endpoints, far more cells than planned.
      - serious
      - Not narrowed. The new cells are now repaired with their own high-fanout nets buffered (fanout at most 32)
-       and the start's nets taking at most eight new loads each. The routed layout meets setup with +20.1 ps on
-       the flow's extraction, the bank inputs +43.1 ps and ``xbar_ready`` +30.0 ps at the adopted layout's
-       placement trial (``runs/eco2_layout.rst``). The patch stays larger than the plan's estimate.
+       and the start's nets taking at most eight new loads each. On the adopted layout's own extraction setup is
+       met with +19.4 ps, the bank inputs with +95.2 ps and ``xbar_ready`` with +38.9 ps
+       (``runs/eco2_layout.rst``). The patch stays larger than the plan's estimate.
      - ``make eco2-classes`` (classes before, placed and final); the sign-off command's slack check
    * - J3
      - The local density around the output stage was not read before routing.
