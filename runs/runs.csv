@@ -66,3 +66,13 @@ eco2_buffer_proof,2026-12-21,,,,,,,,"make prove-buffer: read-ahead buffer invari
 eco2_same_buffer_proof,2026-12-21,,,,,,,,"make prove-same-buffer: release 1.3's crossbar output equal to release 2.0's from reset by k-induction, 30 s; make prove-same-buffer-fails: same_pair_ready fails on a narrowed beat-room case (eco2_proofs.rst)"
 model_eco2,2026-12-21,,,,,,,,"make model at d8f780b: protocol, pipeline and pipeline_window4 pass with the recorded states, 488 s (model_eco2.rst)"
 eco2_mutants,2026-12-21,,,,,,,,"signoff run fcp_eco2.toml --only lock,design,bench,mutants: PASS, 30 of 30 and 16 of 20 caught, the four survivors of release 1.2 (tb/README.rst); a second draw (--seed 2) as a probe left 12 of 30 and 3 of 20 alive outside ECO 2's lines"
+eco2_patch_by_gates,2026-12-21,,,,,,,,"first ECO 2 netlist patch comparing gates of release 1.2's and the new synthesis: 8170 changed endpoints, because the like-synthesis maps unchanged logic differently; replaced by random simulation of both (1333 endpoints) (eco2_layout.rst)"
+eco2_place_room_sums,2026-12-21,6_4_eco2_placed,-481.5,,9.5,,,,"ECO 2 placed with the room check written as 3-bit sums: full-adder chains from pending to the bank enables; RTL rewritten to decode the beat room from the registered count (e14d1a1), placed WNS then +5.2 ps"
+eco2_route_trial1,2026-12-21,6_4_eco2,17.4,0,2.3,,0,,"ECO 2 routed: 272 new sinks on a tree net above the leaves, core skew 77.8 ps; sign-off slack passed, electrical failed (150 pins over 0.32 ns slew) (eco2_layout.rst)"
+eco2_route_trial2,2026-12-21,6_4_eco2,16.6,0,3.6,,0,,"ECO 2 routed with sibling leaves: skew 22.5 ps, but 14 kept cells moved and 21 resized by repair (review J1); start cells then locked"
+eco2_route_trial3,2026-12-21,6_4_eco2,18.9,0,5.1,,0,,"ECO 2 routed, start locked: full sign-off failed frozen (except list), electrical (71 pins over slew, xbar_ready without port buffer), record; 27 checks passed"
+eco2_route_trial4,2026-12-21,6_4_eco2,20.1,0,5.1,,0,,"ECO 2 routed with new-cell fanout at most 32 and inputs after their port buffers: sign-off frozen, electrical and slack passed; one clock leaf 39.52 fF after routing, over the 38.81 fF limit"
+eco2_route_trial5,2026-12-21,6_4_eco2,-2.2,,5.1,,0,,"ECO 2 clock leaves at 1.2 fF a sink, overflow on new leaf buffers: skew 48.4 ps; dropped"
+eco2_route_trial6,2026-12-21,6_4_eco2,-0.7,,3.7,,0,,"ECO 2 overfull leaves split in half: kept skid_data flops on lighter buffers, xbar_ready input -2.3 ps, skew 35.8 ps; dropped"
+eco2_route_trial7,2026-12-21,6_4_eco2,14.9,,-2.7,,0,,"ECO 2 nearest leaf of the whole tree: skew 69.7 ps, hold -2.7 ps at FF; dropped"
+eco2_route_adopted,2026-12-21,6_4_eco2,19.4,0,5.0,,0,,"35ed3c3: ECO 2 with sibling leaves at 0.8 fF a sink or more: 30 leaves, none past 38.81 fF routed, no new leaf buffer, skew 25.6 ps, bank inputs +95.2 ps, xbar_ready +38.9 ps, 3863 cells added, 1908 removed, no kept cell moved or resized (eco2_layout.rst)"
