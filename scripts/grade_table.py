@@ -204,7 +204,7 @@ def main():
                   ".. final DEFs and check figures; do not edit.\n\n")
         out.write("Speed grades side by side\n=========================\n\n")
         out.write(f"{args.run}\n\n")
-        out.write(table(rows, ("Figure", "1,062.5 MHz (release 1.2)", "1,200 MHz")) + "\n")
+        out.write(table(rows, ("Figure", "1,062.5 MHz (release 1.3)", "1,200 MHz (release 2.0)")) + "\n")
     say(f"{len(rows)} rows written to {args.out}")
     say("PASS")
     return 0
