@@ -116,11 +116,10 @@ The sign-off run's own mean arrivals at SS are 355.1 ps for ``core_clk``, 415.4 
 ``scan_clk`` over every register is 503.6 ps.
 
 Release 1.3 keeps the clock trees of release 1.2, their buffers and their places. ECO 2 hangs each new register
-on an existing ``core_clk`` leaf net and lets no leaf's load grow past 38.81 fF, the largest load that the tree
-stage gave a leaf on release 1.2's extraction. A leaf that the new registers would take past that load is split
-by a new buffer on the same parent net, and ``build/fcp_eco2/eco2_clock_leaves.txt`` lists every such buffer.
-The insertion delay and skew of release 1.3, and the sign-off run's own mean arrivals to which you balance your
-trees for that release, are given in its sign-off record, ``runs/signoff_eco2.rst``.
+on an existing ``core_clk`` leaf net beside its neighbour's and lets no leaf's load grow past 38.81 fF, the
+largest load that the tree stage gave a leaf on release 1.2's extraction. No leaf needed a new buffer. The
+insertion delay and skew of release 1.3, and the sign-off run's own mean arrivals to which you balance your trees
+for that release, are given in its sign-off record, ``runs/signoff_eco2.rst``.
 
 Link clocks and rate switch
 ---------------------------

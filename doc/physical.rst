@@ -289,11 +289,13 @@ every kept cell's place, orientation and cell to release 1.2's final DEF, its th
 
 The new registers are sinks of ``core_clk`` on the tree's existing leaf nets. A leaf may take new sinks up to
 38.81 fF, the largest load that the tree stage gave a leaf on release 1.2's extraction, so that no leaf carries
-more than the tree was built for. Each new register joins the nearest leaf that stays within that limit with it,
-counting its clock pin (0.448 fF at SS) and its wire, and at least 1.2 fF for each new sink. A register that fits
-on no leaf goes to a new leaf buffer of the same cell as its neighbour's leaf buffer, driven from the same parent
-net. The new buffer takes the half of that leaf's flip-flops, old and new, that lie farthest from the old
-buffer, so that both halves carry about the same load, and it is placed at their middle. The stage writes the
+more than the tree was built for. Each new register joins the nearest of the leaves that share a parent with its
+neighbour's leaf and stay within that limit with it, so that it arrives with its neighbour. A new sink counts its
+clock pin (0.448 fF at SS) and the wire from the leaf's nearest sink, and at least 0.8 fF, because the leaves of a
+first routed trial gained 0.64 to 1.0 fF for each sink they took. A register that fits on no such leaf would go
+to a new leaf buffer of the same cell as its neighbour's leaf buffer, driven from the same parent net, which takes
+the half of that leaf's flip-flops, old and new, that lie farthest from the old buffer. In release 1.3 no leaf
+needed one: 280 sinks went to 30 leaves, the largest of which came to 37.2 fF on the routed extraction. The stage writes the
 limit, the loads and any new buffer to ``build/fcp_eco2/eco2_clock_leaves.txt``. ``make eco2-clock-record`` gives
 the load of every leaf that took new sinks, before and after, and how far the kept sinks' arrivals moved at SS.
 
