@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3's release run was made at commit ``35ed3c3`` in a clean clone with an empty build folder, with a link
+to the locked files beside it, so that the lock was compared. ``make -j2 signoff SIGNOFF_ARGS=--record`` ran from
+21:32 to 23:43 (131 minutes) and exited with an error. It rebuilt release 1.1's final DEF (``d3d38bd1...``) and
+release 1.2's (``4ee2d7a7...``) byte for byte, then ECO 2 (``6e8df2e4...``, byte for byte the adopted layout of
+``runs/eco2_layout.rst``), and the 1,200 MHz grade (``4f11e4da...``, byte for byte release 2.0's). The grade's
+sign-off run took the lock file first, and the base grade's ran after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fcp_eco2 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels,
+   faults, record
+
+The equivalence check of release 1.3 found 1,347 registers of the frame decoder unlike the ECO's synthesized
+netlist (``runs/signoff_eco2.rst``). The grade's 22 recorded figures equal the committed ones, and the run wrote 22
+figures under ``fcp_eco2`` into ``runs/signoff.csv``. The project's checks then all passed: ``make checks-fcp1200``
+on the grade, and ``make checks-eco2`` on release 1.3 (scan shift through 8 chains, the longest 1,447 flops, scan
+capture with 0 mismatches, four-state reset, SLVT share, chains, the rate switch, the clock targets with core
+insertion 356.2 ps on the flow's and 358.0 ps on the sign-off's arrivals, the frozen table against the patch, no
+kept cell moved or resized, the unit testbenches, the strict equivalence of the synthesized netlist, 24 ECO run
+outcomes as expected, and the proofs). ``signoff run --release`` on ``fcp_eco2.toml`` was not run, because the
+sign-off fails. Release 1.3 is not signed off.
+
+CI (``.ci/run`` with an empty ``HOME``) ran at the same commit in another clean clone from 21:32, beside the
+release run's layout stages, and passed (exit 0) in 22 minutes 32 seconds. It was not timed on an idle machine.
+
 Release 2.0
 -----------
 

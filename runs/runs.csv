@@ -76,3 +76,5 @@ eco2_route_trial5,2026-12-21,6_4_eco2,-2.2,,5.1,,0,,"ECO 2 clock leaves at 1.2 f
 eco2_route_trial6,2026-12-21,6_4_eco2,-0.7,,3.7,,0,,"ECO 2 overfull leaves split in half: kept skid_data flops on lighter buffers, xbar_ready input -2.3 ps, skew 35.8 ps; dropped"
 eco2_route_trial7,2026-12-21,6_4_eco2,14.9,,-2.7,,0,,"ECO 2 nearest leaf of the whole tree: skew 69.7 ps, hold -2.7 ps at FF; dropped"
 eco2_route_adopted,2026-12-21,6_4_eco2,19.4,0,5.0,,0,,"35ed3c3: ECO 2 with sibling leaves at 0.8 fF a sink or more: 30 leaves, none past 38.81 fF routed, no new leaf buffer, skew 25.6 ps, bank inputs +95.2 ps, xbar_ready +38.9 ps, 3863 cells added, 1908 removed, no kept cell moved or resized (eco2_layout.rst)"
+release13_signoff,2026-12-21,6_4_eco2,33.0,0,4.4,,0,,"35ed3c3 clean clone: make -j2 signoff --record 131 min, exit 1; SIGNOFF PASS fcp1200 (29 checks), SIGNOFF FAIL fcp_eco2 (28 passed, equiv failed on 1347 decoder registers against the ECO's synthesized netlist); every project check of both passed (release.rst, signoff_eco2.rst)"
+ci_release13,2026-12-21,3_3_place_global,,,,,,,"35ed3c3: .ci/run in a clean clone with an empty HOME, beside the release run's layouts: exit 0, 22 min 32 s (release.rst)"

@@ -65,3 +65,25 @@ fcp_eco1,setup_slack_ns,0.042775
 fcp_eco1,synth_cells,41539
 fcp_eco1,timed_endpoints,76706
 fcp_eco1,wire_length_um,396620
+fcp_eco2,bench_beats_after_lane_ready_low,11
+fcp_eco2,bench_cell_allocations,1398
+fcp_eco2,bench_credit_latency_ns,5.407
+fcp_eco2,bench_cut_through_latency_ns,20.129
+fcp_eco2,bench_cycles,23018
+fcp_eco2,bench_rate_switch_ns,13.99
+fcp_eco2,bench_register_access_cycles,7
+fcp_eco2,bench_rx_words_per_link_cycle,1
+fcp_eco2,bench_xbar_words_per_core_cycle,1
+fcp_eco2,cell_area_um2,7531.63
+fcp_eco2,core_area_um2,34110.2
+fcp_eco2,die_area_um2,34977.1
+fcp_eco2,excepted_endpoints,3976
+fcp_eco2,exceptions,30
+fcp_eco2,hold_slack_ns,0.004356
+fcp_eco2,max_delays_ns,0.94118
+fcp_eco2,period_ns,0.94118
+fcp_eco2,power_mw,61.8202
+fcp_eco2,setup_slack_ns,0.033012
+fcp_eco2,synth_cells,41771
+fcp_eco2,timed_endpoints,78930
+fcp_eco2,wire_length_um,434096
