@@ -172,18 +172,17 @@ At power-on, bring the block up in this order:
 
 A reset of one domain alone is handled as a link failure. The frame FIFO and the credit request FIFO are reset on
 both sides when either the core or the link domain is reset, and the register crossing when the core or the
-management domain is. No port accepts a transfer while the logic behind it is in reset. From the fourth clock edge
-after a reset pin falls, the outputs of that domain that offer a transfer are 0 (``lnk_rdy_req``, ``lnk_reset_req``
-and ``lnk_tx_credit`` for the link, ``xbar_valid`` for the core and ``reg_ack`` for management).
+management domain is. No port accepts a transfer while the logic behind it is in reset, and *Satinwood-FCP
+interface*, Resets, gives the edge from which each output is 0.
 
 =============== ======================================================== ==========================================
 Reset alone     Effect                                                   What you do afterwards
 =============== ======================================================== ==========================================
-``rst_core_n``  Frame store, free list, credit counts, registers and     Write ``LANE_CFG`` again once the free
-                counters cleared. Every lane comes out disabled, and     list has loaded, and perform the Link
-                frames in progress are lost. The link side drops         Reset.
-                frames until the core is out of reset. A Link Reset
-                is requested.
+``rst_core_n``  Frame store, free list, the core's credit counts,        Write ``LANE_CFG`` again once the free
+                registers and counters cleared, and the partner credits  list has loaded, and perform the Link
+                kept. Every lane comes out disabled, and frames in       Reset.
+                progress are lost. The link side drops frames until
+                the core is out of reset. A Link Reset is requested.
 ``rst_lnk_n``   Decoder, partner credits and credit request output       Set ``ENABLE`` again (the other lane
                 cleared. The open frame is ended with EOFa, and stored   fields are kept), and perform the Link
                 frames are still forwarded. Every ``ENABLE`` is          Reset.
@@ -211,7 +210,7 @@ held or being received, and gives no credit while ``LR_REQ`` is 1. Your port mus
 ``lnk_reset_req`` falls within 8 link cycles after the pulse. At the pulse each lane's partner credit, which drives
 ``lnk_tx_credit``, is loaded from ``LANE_CFG[i].LOGIN``. Software must therefore write there the login BB_Credit
 that the partner advertises. A credit primitive offered on ``lnk_rdy_req`` and not yet taken is withdrawn. Frames
-that arrive between a reset and the completion are dropped as uncredited.
+that arrive between a reset and the completion are handled as *Satinwood-FCP interface*, Link Reset, describes.
 
 Port budgets
 ------------

@@ -145,7 +145,8 @@ before its EOF:
 - the link domain is reset.
 
 After an oversize cut the rest of the frame is discarded up to the next SOF. A frame is at least 7 words (two
-beats); a shorter one is ended with EOFa as well.
+beats); a shorter one is ended with EOFa as well. A frame that ends before its second word has no lane and is
+counted in ``ABORTS`` alone. Data words outside a frame, and an EOF with no frame open, are ignored.
 
 Credits
 -------
@@ -187,14 +188,14 @@ the store; ``held[i]`` then falls by one. A frame dropped with its credit taken 
 both cases the rule above returns a VC_RDY for the lane. The "no buffer" row cannot happen while the partner
 keeps to its credit; it protects the pool from one that does not.
 
-The table holds whatever the spacing of the frames and markers at the link. In particular, a frame sent
-without credit right behind a BB_SCs or a Link Reset completion is judged on the credit that remains once that
-marker has been applied, and is dropped and counted in ``DROP_UNCREDITED`` when none remains. A credit that is
-issued for the lane while such a frame's first word is checked stays with the partner. A credited frame
-is never dropped in ``DROP_NO_BUFFER`` while the pool has room, however closely it follows the frame before it.
-Release 1.1 breaks it when frames and markers reach the core in adjacent core cycles, which a late synchronizer
-resolution can give, and when a credit is issued for the lane in the cycle in which a frame without credit is
-checked (see Frame FIFO read gap in the specification).
+The table holds whatever the spacing of the frames and markers at the link. In particular, a frame sent without
+credit right behind a BB_SCs or a Link Reset completion is judged on the credit that remains once that marker has
+been applied, with any credit issued for the lane after the marker and before the check, and is dropped and counted
+in ``DROP_UNCREDITED`` when none remains. A credit that is issued for the lane while such a frame's first word is
+checked stays with the partner. A credited frame is never dropped in ``DROP_NO_BUFFER`` while the pool has room,
+however closely it follows the frame before it. Release 1.1 breaks it when frames and markers reach the core in
+adjacent core cycles, which a late synchronizer resolution can give, and when a credit is issued for the lane in
+the cycle in which a frame without credit is checked (see Frame FIFO read gap in the specification).
 
 Credit requests
 ---------------
@@ -209,7 +210,8 @@ After every 2^BB_SC_N VC_RDYs taken for one lane, the block offers a BB_SCr for 
 lane's further VC_RDYs.
 
 From a freed buffer to ``lnk_rdy_req`` for its credit takes at most 4 core plus 4 link cycles without
-contention. The testbench measures it from the crossbar cycle that takes the frame's ``xbar_eof`` beat.
+contention, counted from the core edge at which the crossbar takes the ``xbar_eof`` beat to the link edge that
+raises ``lnk_rdy_req``.
 
 Partner credits
 ---------------
@@ -217,7 +219,8 @@ Partner credits
 For the local transmitter the block keeps, per lane, the credit that the partner has given: ``LANE_CFG[i].LOGIN``
 at each Link Reset completion, plus one for every VC_RDY received on the lane, minus one for every
 ``lnk_tx_start`` on the lane. ``lnk_tx_credit[i]`` is 1 while this count is above zero. The count saturates at 0
-and at 31.
+and at 31. ``lnk_tx_credit`` follows an ``lnk_tx_start`` or ``lnk_reset_done`` from the link edge that samples it,
+and a VC_RDY or BB_SCr from the fourth link edge after the one that samples it.
 
 The count of VC_RDYs received on each lane is kept modulo 2^BB_SC_N. When a BB_SCr arrives for a lane, the
 VC_RDYs lost since the last one, (2^BB_SC_N minus the count) modulo 2^BB_SC_N, are added to the lane's credit,
@@ -228,9 +231,9 @@ BB_SCs recovery
 
 When a BB_SCs arrives for lane i, the frames lost since the last one, (2^BB_SC_N minus ``scs_count[i]``) modulo
 2^BB_SC_N, are taken from ``granted[i]`` (not below 0), so that the grant rule returns their credits, and
-``scs_count[i]`` is cleared. The recovered credits are counted in ``BB_SCS_RECOVERED``. A BB_SCs travels
-through the frame FIFO in order with the frames, so it is always counted after the frames that came before it
-on the link. ``BB_SC_N`` is in ``LINK_CTRL`` and may be 1 to 8; 0 turns both recoveries off.
+``scs_count[i]`` is cleared. The credits taken from ``granted[i]`` are counted in ``BB_SCS_RECOVERED``. A BB_SCs
+travels through the frame FIFO in order with the frames, so it is always counted after the frames that came before
+it on the link. ``BB_SC_N`` is in ``LINK_CTRL`` and may be 1 to 8; 0 turns both recoveries off.
 
 Link Reset
 ----------
@@ -260,10 +263,11 @@ space ``lnk_reset_done`` pulses at least 32 link cycles apart. A lane whose outs
 lost (every frame and every VC_RDY in flight) cannot be recovered by BB_SC, which needs further traffic on the
 lane; it is recovered by the next Link Reset, which the partner starts after its credit time-out.
 
-Frames that arrive between a reset and the Link Reset completion are dropped on their disabled lanes. After a
-link domain reset the lanes keep their ``granted`` count until the completion, so a frame on a lane that software
-has enabled again can be stored with the credit it was given earlier. Software can write allotments and lane
-enables at any time once a read of ``STATUS`` has shown the free list loaded. An allotment raised after the
+Frames that arrive between a reset and the Link Reset completion are dropped on a disabled lane
+(``DROP_DISABLED``). After a core reset a lane enabled again drops them as uncredited (``DROP_UNCREDITED``),
+because its ``granted`` is 0. After a link domain reset a lane enabled again stores them with the credit it gave
+earlier, because the lanes keep their ``granted`` count until the completion. Software can write allotments and
+lane enables at any time once a read of ``STATUS`` has shown the free list loaded. An allotment raised after the
 completion is given to the partner by VC_RDYs at once.
 
 Crossbar output
@@ -292,12 +296,14 @@ units.
 chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is
 sampled 0. The crossbar must lower ``xbar_lane_ready[i]`` while it still has room for 16 beats of lane i.
 
-Without contention a cut-through frame's first beat is at ``xbar_data`` within 5 link plus 12 core cycles of
-its SOF at ``lnk_rx_data``.
+Without contention a cut-through frame's first beat is at ``xbar_data`` within 5 link plus 12 core cycles,
+counted from the link edge at which the SOF is put on ``lnk_rx_data`` to the core edge that puts the first beat on
+``xbar_data``.
 
 Frames ended by the block, and frames with a bad CRC, are delivered with the beats that were stored and EOFa or
-EOFni on the last beat. A frame cut by a link domain reset may end with a beat that holds no new words; it is
-marked ``xbar_words`` 0.
+EOFni on the last beat. A frame ended within its first beat comes out as two beats: its words followed by zeros,
+then a beat of zeros marked ``xbar_words`` 0. A frame cut by a link domain reset may end with a beat that holds no
+new words; it is marked ``xbar_words`` 0.
 
 Register port
 -------------
@@ -306,7 +312,8 @@ An access starts at a rising ``mgmt_clk`` edge at which ``reg_req`` is 1 and no 
 block answers with ``reg_ack`` at 1 for exactly one cycle, with ``reg_rdata`` valid in that cycle for a read.
 ``reg_req``, ``reg_wr``, ``reg_addr`` and ``reg_wdata`` must hold until ``reg_ack``. A ``reg_req`` still at 1 in
 the cycle after ``reg_ack`` starts the next access. An access takes at most 16 mgmt cycles. Reads of unused
-addresses return 0, and writes to them and to read-only fields are ignored; both are acknowledged.
+addresses return 0, and writes to them and to read-only fields are ignored; both are acknowledged. Bits that
+the tables do not name read 0, and writes to them are ignored.
 
 The registers are in the core domain, so a management reset alone leaves traffic and settings as they are. An
 access in progress when ``rst_mgmt_n`` or ``rst_core_n`` falls may or may not take effect. Its ``reg_ack`` can
@@ -320,8 +327,9 @@ Address  Name               Access Fields
 ``0004`` ``LINK_CTRL``      RW     [0] ``LR_REQ`` (write 1 to set; cleared at Link Reset completion),
                                    [11:8] ``BB_SC_N`` (0 to 8; larger values are written as 8)
 ``0008`` ``STATUS``         RO     [0] free list loaded, [1] ``lnk_reset_req``, [2] link domain in
-                                   reset, [15:8] free cells (255 and 256 read as 255),
-                                   [20:16] sum of ``granted + held`` over all lanes
+                                   reset, [15:8] cells in the free list, without the one that the
+                                   packer holds (255 and 256 read as 255), [20:16] sum of
+                                   ``granted + held`` over all lanes
 ``0100`` ``LANE_CFG[i]``    RW     At ``0100 + 4i``. [0] ``ENABLE``, [1] ``CUT`` (1 cut-through,
                                    0 store-and-forward), [11:8] ``ALLOT``, [19:16] ``LOGIN``
 ``0200`` ``LANE_STAT[i]``   RO     At ``0200 + 4i``. [3:0] ``granted``, [11:8] ``held`` (saturating
@@ -366,24 +374,30 @@ Address  Counter                     Counts
 ``0320`` ``BB_SCS_RECOVERED``        Credits recovered from BB_SCs
 ======== =========================== ==========================================================
 
+An event in the core cycle of the clearing write is counted after the clear.
+
 All registers reset to 0 at a core reset, except ``ID`` and ``LR_REQ``, which resets to 1. A link domain reset
-sets ``LR_REQ`` and clears every ``ENABLE``.
+sets ``LR_REQ`` and clears every ``ENABLE``. A write of 1 in the core cycle in which a Link Reset completion
+clears ``LR_REQ`` leaves it at 1. Otherwise the later of the two stands.
 
 Resets
 ------
 
-Each domain has its own reset pin, taken asynchronously and passed to the domain's registers through a
-synchronizer on its own clock, so that both the assertion and the release reach the registers at a clock edge,
-at most 4 edges of the domain's clock after the pin changes. A reset pin must stay low for at least 100 ns, with
-every clock running. No port accepts a transfer while the logic behind it is in reset: from the fourth edge after
-the pin falls, ``lnk_rdy_req``, ``lnk_reset_req``, ``xbar_valid`` and ``reg_ack`` are 0, and ``lnk_tx_credit``
-is 0. Before the first reset after power-on has reached the registers, the outputs are undefined.
+Each domain has its own reset pin, taken asynchronously and passed to the domain's registers through a synchronizer
+on its own clock, so that both the assertion and the release reach the registers at a clock edge, at most 4 edges
+of the domain's clock after the pin changes. A reset pin must stay low for at least 100 ns, with every clock
+running. No port accepts a transfer while the logic behind it is in reset. From the fourth edge of a domain's clock
+after its pin falls, that domain's transfer outputs are 0 (``lnk_rdy_req``, ``lnk_reset_req`` and ``lnk_tx_credit``
+for the link, ``xbar_valid`` for the core and ``reg_ack`` for management). A core reset alone also holds
+``lnk_rdy_req`` and ``lnk_reset_req`` at 0 from the fourth link edge after ``rst_core_n`` falls. Before the first
+reset after power-on has reached the registers, the outputs are undefined.
 
 ================= ==========================================================================================
 Reset             Effect
 ================= ==========================================================================================
-``rst_core_n``    Clears the store, the free list (reloaded in 256 core cycles), all credit counts, the
-                  registers and the counters. Frames in progress are lost. The link side drops received frames
+``rst_core_n``    Clears the store, the free list (reloaded in 256 core cycles), the core's credit counts
+                  (``granted``, ``held``, ``scs_count``), the registers and the counters. The partner credits
+                  are kept. Frames in progress are lost. The link side drops received frames
                   until the core is out of reset. A Link Reset is wanted afterwards.
 ``rst_lnk_n``     Clears the decoder, the partner credits and the credit request output. A frame being stored
                   is ended by the packer with EOFa; stored frames stay and are forwarded. Lanes are disabled
@@ -409,7 +423,9 @@ its outputs hold their last values. The port therefore makes no transfer from th
 port sees it rise in the same cycle as its own change.
 
 No phase of the link clock at the block's link root is shorter than 1.17 ns during the switch. A frame in
-progress when the rate changes is ended with EOFa; no other frame is lost.
+progress when the rate changes is ended with EOFa; no other frame is lost. If ``lnk_rate_sel`` returns to its
+old value before the switch is done, ``lnk_rate_busy`` stays 1 until the link clock runs again, and the frame in
+progress is lost.
 
 Test
 ----
