@@ -2,7 +2,9 @@
 
 module fcp_buffer_props #(
   parameter int NUM_LANES = 15,
-  parameter int LANE_BITS = $clog2(NUM_LANES)
+  parameter int LANE_BITS = $clog2(NUM_LANES),
+  parameter int ENTRIES = 3,
+  parameter int BEATS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -96,17 +98,17 @@ module fcp_buffer_props #(
   end
 
   // Stored entries
-  logic [2:0] stored;
+  logic [ENTRIES-1:0] stored;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stored <= '0;
     end else begin
-      for (int entry = 0; entry < 3; entry++) begin
-        if (u_xbar_out.pop && u_xbar_out.ahead_read == 2'(entry)) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (u_xbar_out.pop && int'(u_xbar_out.ahead_read) == entry) begin
           stored[entry] <= 1'b0;
         end
-        if (u_xbar_out.move && u_xbar_out.ahead_write == 2'(entry)) begin
+        if (u_xbar_out.move && int'(u_xbar_out.ahead_write) == entry) begin
           stored[entry] <= 1'b1;
         end
       end
@@ -114,27 +116,27 @@ module fcp_buffer_props #(
   end
 
   // Count the stored words, their beats, and the entries that a count takes from the read pointer
-  logic [1:0] stored_words;
-  logic [2:0] stored_beats;
-  logic [2:0] counted;
-  logic [1:0] write_expected;
+  logic [2:0]         stored_words;
+  logic [3:0]         stored_beats;
+  logic [ENTRIES-1:0] counted;
+  logic [2:0]         write_expected;
 
   always_comb begin
     stored_words = '0;
     stored_beats = '0;
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (stored[entry]) begin
-        stored_words = stored_words + 2'd1;
-        stored_beats = stored_beats + (u_xbar_out.ahead_info[entry].two ? 3'd2 : 3'd1);
+        stored_words = stored_words + 3'd1;
+        stored_beats = stored_beats + (u_xbar_out.ahead_info[entry].two ? 4'd2 : 4'd1);
       end
     end
     counted = '0;
-    for (int offset = 0; offset < 3; offset++) begin
-      if (2'(offset) < u_xbar_out.ahead_count) begin
-        counted[(int'(u_xbar_out.ahead_read) + offset) % 3] = 1'b1;
+    for (int offset = 0; offset < ENTRIES; offset++) begin
+      if (offset < int'(u_xbar_out.ahead_count)) begin
+        counted[(int'(u_xbar_out.ahead_read) + offset) % ENTRIES] = 1'b1;
       end
     end
-    write_expected = 2'((int'(u_xbar_out.ahead_read) + int'(u_xbar_out.ahead_count)) % 3);
+    write_expected = 3'((int'(u_xbar_out.ahead_read) + int'(u_xbar_out.ahead_count)) % ENTRIES);
   end
 
   // Pair words that wait and do not move this cycle, and the pairs read in the last cycle
@@ -152,15 +154,32 @@ module fcp_buffer_props #(
     end
   end
 
+  // Beats held in the output stage, counted for one lane as if every word were its own. With the grant register's
+  // two beats they bound the beats of a lane that can follow a lane ready at 0.
+  logic [4:0] stage_beats;
+
+  always_comb begin
+    stage_beats = 5'(u_xbar_out.xbar_valid) + 5'(u_xbar_out.skid_count) + 5'(u_xbar_out.ahead_beats);
+    for (int pair = 0; pair < 2; pair++) begin
+      if (u_xbar_out.pending[pair]) begin
+        stage_beats = stage_beats + (u_xbar_out.pending_info[pair].two ? 5'd2 : 5'd1);
+      end
+    end
+    if (u_xbar_out.capture_valid) begin
+      stage_beats = stage_beats + (u_xbar_out.capture_info.two ? 5'd2 : 5'd1);
+    end
+  end
+
   // Check the buffer and the pair registers after the first reset
   always_comb begin
     if (started) begin
-      pointers_in_range: assert (u_xbar_out.ahead_write != 2'd3 && u_xbar_out.ahead_read != 2'd3);
-      count_stored: assert (u_xbar_out.ahead_count == stored_words);
+      pointers_in_range: assert (int'(u_xbar_out.ahead_write) < ENTRIES && int'(u_xbar_out.ahead_read) < ENTRIES);
+      count_stored: assert (int'(u_xbar_out.ahead_count) == int'(stored_words));
       stored_from_read: assert (stored == counted);
-      pointers_count: assert (u_xbar_out.ahead_write == write_expected);
-      beats_stored: assert (u_xbar_out.ahead_beats == stored_beats - 3'(u_xbar_out.half));
-      beats_bound: assert (u_xbar_out.ahead_beats <= 3'd4);
+      pointers_count: assert (3'(u_xbar_out.ahead_write) == write_expected);
+      beats_stored: assert (int'(u_xbar_out.ahead_beats) == int'(stored_beats) - int'(u_xbar_out.half));
+      beats_bound: assert (int'(u_xbar_out.ahead_beats) <= BEATS);
+      stage_bound: assert (int'(stage_beats) <= BEATS + 8);
       half_head: assert (!u_xbar_out.half || (stored[u_xbar_out.ahead_read] && u_xbar_out.head_info.two));
       if (u_xbar_out.move) begin
         entry_free: assert (!stored[u_xbar_out.ahead_write]
@@ -190,8 +209,10 @@ module fcp_buffer_props #(
   // Show a full buffer, four beats, a pair word held back, and a read into a pair still capturing
   always_comb begin
     if (started && !rst) begin
-      three_words: cover (u_xbar_out.ahead_count == 2'd3);
-      four_beats: cover (u_xbar_out.ahead_beats == 3'd4 && u_xbar_out.ahead_count == 2'd3);
+      three_words: cover (int'(u_xbar_out.ahead_count) == 3);
+      four_beats: cover (int'(u_xbar_out.ahead_beats) == 4 && int'(u_xbar_out.ahead_count) == 3);
+      full_beats: cover (int'(u_xbar_out.ahead_beats) == BEATS && int'(u_xbar_out.ahead_count) == ENTRIES);
+      full_words: cover (int'(u_xbar_out.ahead_count) == ENTRIES);
       pair_waits: cover (u_xbar_out.stays != 2'b00 && u_xbar_out.capture_valid);
       read_behind_capture: cover (read_valid && u_xbar_out.capturing[read_pair]);
     end

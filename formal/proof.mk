@@ -20,7 +20,8 @@ BUFFER_MUTANTS := $(PROOF_OUT)/buffer
 BUFFER_FAILED := failed assertion fcp_buffer_props
 
 .PHONY: prove-room prove-room-fails prove-room-edge proof-mutant prove-room-eco2 proof-mutant-eco2 proof-sources \
-        prove-buffer prove-buffer-fails buffer-mutants
+        prove-buffer prove-buffer-fails buffer-mutants proof-sources-release14 proof-mutant-release14 \
+        prove-room-release14 prove-buffer-four prove-buffer-four-fails buffer-four-mutants
 
 # Write a packer's surviving mutant, with the cell term of room stuck at 1
 define packer_mutant
@@ -77,6 +78,24 @@ prove-room-eco2: proof-mutant-eco2
 	$(ROOM13_RUN) eco2_reach fail "failed assertion fcp_room_props.decided_never"
 	$(ROOM13_RUN) eco2_edge pass "engine_0 (abc bmc3) returned PASS"
 
+# Patch a copy of the sources of releases 1.4 and 2.1, whose frame FIFO words hold two entries each
+RELEASE14_RTL := $(PROOF_SOURCE)/release14/rtl
+RELEASE14_MUTANT := $(PROOF_OUT)/release14/fcp_packer_mutant.sv
+
+proof-sources-release14:
+	python3 scripts/eco_source.py --patches $(filter %rtl.patch,$(RELEASE_PATCHES)) --out $(PROOF_SOURCE)/release14 \
+	  --copy rtl
+
+proof-mutant-release14: proof-sources-release14
+	$(call packer_mutant,$(RELEASE14_RTL)/fcp_packer.sv,$(RELEASE14_MUTANT))
+
+# Prove the room check and the mutant on releases 1.4 and 2.1 without the STATUS rule, show a first beat still
+# reaching the check, and pass release 1.2's edge case
+prove-room-release14: proof-mutant-release14
+	$(ROOM13_RUN) paired pass "$(PROVED)"
+	$(ROOM13_RUN) paired_reach fail "failed assertion fcp_room_props.decided_never"
+	$(ROOM13_RUN) paired_edge pass "engine_0 (abc bmc3) returned PASS"
+
 # Prove the read-ahead buffer's invariants on release 1.3 and on the 1,200 MHz grade, and reach a full buffer
 prove-buffer: proof-sources
 	$(BUFFER_RUN) eco2 pass "$(PROVED)"
@@ -100,6 +119,26 @@ prove-buffer-fails: buffer-mutants
 	$(BUFFER_RUN) beats_raised fail "$(BUFFER_FAILED).beats_bound"
 	$(BUFFER_RUN) wrap_removed fail "$(BUFFER_FAILED).pointers_in_range"
 	$(BUFFER_RUN) pair_loosened fail "pair_kept"
+
+# Prove the invariants of the buffer of four words and four beats of releases 1.4 and 2.1, with the bound of
+# twelve beats in the output stage, and reach four words held
+prove-buffer-four: proof-sources-release14
+	$(BUFFER_RUN) four pass "$(PROVED)"
+	$(BUFFER_RUN) four_cover pass "reached cover statement fcp_buffer_props.full_words"
+
+# Its mutants raise the four-beat limit to five, let a read into a pair whose captured word cannot leave, and
+# never write the fourth entry
+FOUR_ENTRY_LOST := "s/if (move \&\& ahead_write == 2'd3) begin/if (1'b0) begin/"
+
+buffer-four-mutants: proof-sources-release14
+	$(call buffer_mutant,$(RELEASE14_RTL)/fcp_xbar_out.sv,$(BEATS_RAISED),$(BUFFER_MUTANTS)/fcp_xbar_out_four_beats.sv,1)
+	$(call buffer_mutant,$(RELEASE14_RTL)/fcp_xbar_out.sv,$(PAIR_LOOSENED),$(BUFFER_MUTANTS)/fcp_xbar_out_four_pair.sv,1)
+	$(call buffer_mutant,$(RELEASE14_RTL)/fcp_xbar_out.sv,$(FOUR_ENTRY_LOST),$(BUFFER_MUTANTS)/fcp_xbar_out_four_entry.sv,1)
+
+prove-buffer-four-fails: buffer-four-mutants
+	$(BUFFER_RUN) four_beats_raised fail "$(BUFFER_FAILED).beats_bound"
+	$(BUFFER_RUN) four_pair_loosened fail "pair_kept"
+	$(BUFFER_RUN) four_entry_lost fail "$(BUFFER_FAILED).beats_stored"
 
 # Release 1.3's output stage against release 2.0's, which is renamed so that both fit in one design
 SAME_BUFFER := $(PROOF_OUT)/same_buffer

@@ -17,7 +17,11 @@ module fcp_room_props #(
   // Frame FIFO write side, cut by the proof script
   input  logic                               lnk_xrst,
   input  logic                               dec_valid,
+`ifdef FCP_PAIRS
+  input  logic [2*fcp_pkg::FF_ENTRY_BITS:0]  dec_entry,
+`else
   input  fcp_pkg::ff_entry_t                 dec_entry,
+`endif
 
   // Descriptor queues and forwarder
   input  logic [NUM_LANES-1:0]               queue_full,
@@ -50,11 +54,15 @@ module fcp_room_props #(
 
   assign core_xrst = core_rst | core_lnk_rst;
 
-  // Set the read gap for the patched RTL as its top does, because release 1.1's FIFO has no such parameter.
-  // The write side runs on the core clock here, since the proof script cuts it away.
+  // Set the read gap, and the words of two entries of releases 1.4 and 2.1, as the patched top does, because
+  // release 1.1's FIFO has no such parameters. The write side runs on the core clock here, since the proof
+  // script cuts it away.
   fcp_async_fifo #(
 `ifdef FCP_READ_GAP
     .READ_GAP (1'b1),
+`endif
+`ifdef FCP_PAIRS
+    .PAIRS    (1'b1),
 `endif
     .WIDTH    (FF_ENTRY_BITS),
     .DEPTH    (8)
