@@ -177,11 +177,19 @@ def place_text(place, units):
     return f"{master} at ({x / units:.3f}, {y / units:.3f}) {orientation}"
 
 
+def drivers_of(nets):
+    """Return the cells that drive the traced nets"""
+    return {driver[:-2] for driver in nets if driver.endswith(" Y")}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="layout to check")
     parser.add_argument("--reference", required=True, help="layout whose input stage is kept")
     parser.add_argument("--figures", default="build/fcp1200/checks/link_stage.txt")
+    parser.add_argument("--new", nargs="*", default=[],
+                        help="cells that this layout adds or changes off the path to the root, which are listed but "
+                             "not compared, and may load a traced net")
     args = parser.parse_args()
 
     if os.path.exists(args.figures):
@@ -235,10 +243,18 @@ def main():
         say("FAIL")
         return 1
 
-    # Master, place and orientation of every cell of the stage
+    # Master, place and orientation of every cell of the stage. A new cell on the path to the root is a miss.
+    new_cells = set(args.new)
+    for name in sorted(new_cells & drivers_of(traced["layout"])):
+        say(f"cell {name}: FAIL, listed as new but on the path to the root")
+        misses.append(f"{name} is listed as new but drives a link clock net")
     for name in sorted(stage):
         kept = reference["components"].get(name)
         found = layout["components"].get(name)
+        if name in new_cells:
+            where = f"{place_text(found, units)}" if found else "missing"
+            say(f"cell {name} {where}: new or changed in this release, not compared")
+            continue
         if kept is None or found is None:
             where = "reference" if kept is None else "layout"
             say(f"cell {name}: FAIL, missing from the {where}")
@@ -262,7 +278,12 @@ def main():
             say(f"net from {driver}: FAIL, not among the {where}'s link clock nets")
             misses.append(f"the net from {driver} is not among the {where}'s link clock nets")
             continue
-        extra = " ".join(f"{owner}/{load}" for owner, load in sorted(set(found) - set(kept))) or "none"
+        added = set(found) - set(kept)
+        if not set(kept) - set(found) and added and all(owner in new_cells for owner, load in added):
+            say(f"net from {driver}: ok, with the new loads "
+                f"{' '.join(f'{owner}/{load}' for owner, load in sorted(added))}")
+            continue
+        extra = " ".join(f"{owner}/{load}" for owner, load in sorted(added)) or "none"
         lost = " ".join(f"{owner}/{load}" for owner, load in sorted(set(kept) - set(found))) or "none"
         say(f"net from {driver}: FAIL, added {extra}, lost {lost}")
         misses.append(f"the net from {driver} adds {extra} and loses {lost}")

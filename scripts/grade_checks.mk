@@ -7,6 +7,7 @@ CLOCKS_1200_DUTY ?= build/fcp1200/checks/duty_cycle.txt
 CLOCKS_1200_SIGNOFF ?= build/signoff/fcp1200/report.json
 LINK_STAGE_DEF ?= build/fcp1200/6_2_eco.def
 LINK_STAGE_REFERENCE ?= build/fcp_eco1/6_3_eco1.def
+LINK_STAGE_NEW ?=
 
 # Hold the core tree to half of the grade's 25.0 ps setup uncertainty. The link tree keeps the base grade's
 # early limit and the 64GFC duty-cycle share, because the link clocks and the adjacent PCS do not change.
@@ -42,7 +43,7 @@ check-clocks-1200-fails:
 # Cells, places and clock nets of the link input stage, rate mux and link test mux against release 1.2
 check-link-stage:
 	python3 scripts/check_link_stage.py --def $(LINK_STAGE_DEF) --reference $(LINK_STAGE_REFERENCE) \
-	  --figures $(CHECKS_1200_FIGURES)/link_stage.txt
+	  --figures $(CHECKS_1200_FIGURES)/link_stage.txt $(if $(LINK_STAGE_NEW),--new $(LINK_STAGE_NEW))
 
 # The same check on a copy with the 64GFC input NAND moved east by one site (54 database units at 1,000 a
 # micron)

@@ -146,16 +146,23 @@ unset_dont_touch $rate_inverters
 set rate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set rate_region [$block findRegion link_clock]
 set rate_nets {}
+
+# The request registers' twins and the enables' dwell registers, where the netlist has them, take the request
+# register's clock net, so that a twin samples at the same edge as its request register
 foreach {clock loads} {
-  lnk64_clk {u_rate_mux.u_req64 CLK u_rate_mux.u_clk64_inv A}
-  lnk32_clk {u_rate_mux.u_req32 CLK u_rate_mux.u_clk32_inv A}
+  lnk64_clk {u_rate_mux.u_req64 CLK u_rate_mux.u_clk64_inv A u_rate_mux.u_taken64 CLK u_rate_mux.u_dwell64 CLK}
+  lnk32_clk {u_rate_mux.u_req32 CLK u_rate_mux.u_clk32_inv A u_rate_mux.u_taken32 CLK u_rate_mux.u_dwell32 CLK}
 } {
   set buffer [odb::dbInst_create $block $rate_buffer ${clock}_rate_buffer]
   set rate_net [odb::dbNet_create $block ${clock}_rate_net]
   [$buffer findITerm A] connect [$block findNet $clock]
   [$buffer findITerm Y] connect $rate_net
   foreach {name pin} $loads {
-    set iterm [[$block findInst $name] findITerm $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
     $iterm disconnect
     $iterm connect $rate_net
   }

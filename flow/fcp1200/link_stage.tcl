@@ -19,7 +19,14 @@ foreach line [split [read [open $release_places]] "\n"] {
         puts "link stage: $name of release 1.2 is not in this netlist"
         continue
       }
-      if {[[$inst getMaster] getName] ne $master} {
+
+      # Take release 1.2's cell only where it has the same function, in another drive or threshold
+      set own [[$inst getMaster] getName]
+      if {[regsub {x[0-9p]+f?_ASAP7_75t_[RLS]+$} $own {}] ne [regsub {x[0-9p]+f?_ASAP7_75t_[RLS]+$} $master {}]} {
+        puts "link stage: $name is $own here and $master in release 1.2, so it keeps its own cell and is placed"
+        continue
+      }
+      if {$own ne $master} {
         $inst swapMaster [[ord::get_db] findMaster $master]
       }
       $inst setOrient [string map {FN MY FS MX N R0 S R180} $orient]
