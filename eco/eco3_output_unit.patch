@@ -321,7 +321,7 @@ diff -ruN a/tests/unit/link/tb_link_unit.sv b/tests/unit/link/tb_link_unit.sv
 diff -ruN a/tests/unit/link/tb_rate_mux.sv b/tests/unit/link/tb_rate_mux.sv
 --- a/tests/unit/link/tb_rate_mux.sv
 +++ b/tests/unit/link/tb_rate_mux.sv
-@@ -0,0 +1,263 @@
+@@ -0,0 +1,259 @@
 +// Rate mux and rate busy unit test
 +
 +`timescale 1ns / 1ps
@@ -501,16 +501,15 @@ diff -ruN a/tests/unit/link/tb_rate_mux.sv b/tests/unit/link/tb_rate_mux.sv
 +    if (root_rises - rises_before < (sel32 ? 11 : 24)) begin
 +      fail($sformatf("%s: only %0d link root edges in 60 ns after the switch", name, root_rises - rises_before));
 +    end
-+    if (!back && both_enabled != overlaps_before) begin
++    // A select that returns must not enable both clocks or shorten a phase either
++    if (both_enabled != overlaps_before) begin
 +      fail($sformatf("%s: both link clock enables were on", name));
++      overlap_cases++;
 +    end
-+    if (!back && min_phase < 1.17) begin
++    if (min_phase < 1.17) begin
 +      fail($sformatf("%s: a link root phase of %0.3f ns", name, min_phase));
 +    end
-+    if (back && both_enabled != overlaps_before) begin
-+      overlap_cases++;
-+      if (min_phase < shortest_phase) shortest_phase = min_phase;
-+    end
++    if (min_phase < shortest_phase) shortest_phase = min_phase;
 +  endtask
 +
 +  initial begin
@@ -569,10 +568,7 @@ diff -ruN a/tests/unit/link/tb_rate_mux.sv b/tests/unit/link/tb_rate_mux.sv
 +      end
 +    end
 +
-+    // The clock path's break-before-make interlocks on the enables, not on the requests, so a select that
-+    // returns just after the new clock's request was taken can enable both clocks for a while. Busy must
-+    // stay 1 through it; the case is counted here and is not a busy fault.
-+    $display("tb_rate_mux: %0d busy falls; in %0d of 232 returns both enables were on, shortest root phase %0.3f ns",
++    $display("tb_rate_mux: %0d busy falls; in %0d of 248 switches both enables were on, shortest root phase %0.3f ns",
 +             busy_falls, overlap_cases, shortest_phase);
 +    if (busy_falls == 0) fail("no switch was seen");
 +    failed = errors != 0;

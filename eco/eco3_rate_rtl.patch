@@ -13,8 +13,12 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
    output logic clk_out,
    output logic rate32,
    output logic busy
-@@ -16,21 +17,48 @@
+@@ -14,23 +15,55 @@
+   logic sel32_n;
+   logic en64;
    logic en32;
++  logic ask64;
++  logic ask32;
    logic want64;
    logic want32;
 +  logic fresh64;
@@ -36,11 +40,17 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
 +  logic done64;
 +  logic done32;
  
-   // Ask for a clock only once the other one is off (break before make)
+-  // Ask for a clock only once the other one is off (break before make)
++  // Ask for a clock only once the other one is off and no longer requested (break before make). A request
++  // taken just before the select returns would otherwise enable its clock beside the other one.
    INVx1_ASAP7_75t_R u_sel_inv (.A(sel32), .Y(sel32_n));
-   NOR2xp33_ASAP7_75t_R u_want64 (.A(sel32), .B(en32), .Y(want64));
-   NOR2xp33_ASAP7_75t_R u_want32 (.A(sel32_n), .B(en64), .Y(want32));
- 
+-  NOR2xp33_ASAP7_75t_R u_want64 (.A(sel32), .B(en32), .Y(want64));
+-  NOR2xp33_ASAP7_75t_R u_want32 (.A(sel32_n), .B(en64), .Y(want32));
++  NOR2xp33_ASAP7_75t_R u_want64 (.A(sel32), .B(en32), .Y(ask64));
++  NOR2xp33_ASAP7_75t_R u_want32 (.A(sel32_n), .B(en64), .Y(ask32));
++  AND2x2_ASAP7_75t_R u_clear64 (.A(ask64), .B(taken32_n), .Y(want64));
++  AND2x2_ASAP7_75t_R u_clear32 (.A(ask32), .B(taken64_n), .Y(want32));
++
 +  // Keep asking for a clock until a rising edge has seen its enable, so that the link domain always takes a
 +  // rate that came and went before the other clock runs again
 +  DFFHQNx1_ASAP7_75t_R u_dwell64 (.CLK(clk64), .D(en64), .QN(fresh64));
@@ -49,7 +59,7 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
 +  AND2x2_ASAP7_75t_R u_keep32 (.A(en32), .B(fresh32), .Y(keep32));
 +  OR2x2_ASAP7_75t_R u_hold64 (.A(want64), .B(keep64), .Y(hold64));
 +  OR2x2_ASAP7_75t_R u_hold32 (.A(want32), .B(keep32), .Y(hold32));
-+
+ 
    // Synchronize each request on its own clock; reset selects lnk64_clk, so the link clock runs during reset
 -  DFFASRHQNx1_ASAP7_75t_R u_req64 (.CLK(clk64), .D(want64), .RESETN(1'b1), .SETN(rst_n), .QN(req64_n));
 -  DFFASRHQNx1_ASAP7_75t_R u_req32 (.CLK(clk32), .D(want32), .RESETN(rst_n), .SETN(1'b1), .QN(req32_n));
@@ -64,7 +74,7 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
  
    // Change each enable at a falling edge, while its clock is low; the inverted request and QN give the enable
    INVx1_ASAP7_75t_R u_clk64_inv (.A(clk64), .Y(clk64_n));
-@@ -43,8 +71,16 @@
+@@ -43,8 +76,16 @@
    NAND2xp5_ASAP7_75t_R u_gate32 (.A(clk32), .B(en32), .Y(gate32_n));
    NAND2xp5_ASAP7_75t_R u_out_nand (.A(gate64_n), .B(gate32_n), .Y(clk_out));
  
