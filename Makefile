@@ -142,6 +142,7 @@ include formal/proof.mk
 include flow/eco1.mk
 include flow/fcp1200.mk
 include flow/eco2.mk
+include flow/releases.mk
 include scripts/eco_runs.mk
 
 # Unit testbenches of the RTL units
@@ -156,7 +157,6 @@ bench:
 	python3 model/fcp_model.py --self-test
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench --out build/signoff_bench
 
-ECO_CI_CHECKS := lock,design,bench,mutants
 
 mutants:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only mutants --out build/signoff_mutants
@@ -164,29 +164,27 @@ mutants:
 coverage:
 	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only coverage --out build/signoff_coverage
 
-# What CI runs on every landing: the frozen design's checks, the checks of the newest base-grade release's
-# configuration on a patched copy of the sources, then the flow through global placement. The 1,200 MHz grade's
-# part and the proofs run beside it, with their output shown at the end.
-CI_PROOFS := prove-room prove-room-fails prove-room-eco2 prove-buffer prove-buffer-fails prove-same-buffer \
-  prove-same-buffer-fails
+# What CI runs on every landing: the lock, design, bench, coverage and mutants of release 1.4's configuration,
+# then its flow through global placement. The 1,200 MHz grade's flow and the proofs run beside it, with their
+# output shown at the end.
+CI_PROOFS := prove-room prove-room-fails prove-room-release14 prove-buffer-four prove-buffer-four-fails
 ci:
 	python3 model/fcp_model.py --self-test
-	$(MAKE) --no-print-directory eco-source eco2-source fcp1200-source
+	$(MAKE) --no-print-directory eco-source release14-source release21-source
 	@status=0; \
-	echo "ci: the 1,200 MHz grade's checks run beside, log in build/ci_fcp1200.log"; \
-	$(MAKE) --no-print-directory fcp1200-ci > build/ci_fcp1200.log 2>&1 & grade=$$!; \
+	echo "ci: the 1,200 MHz grade's checks run beside, log in build/ci_release21.log"; \
+	$(MAKE) --no-print-directory release21-ci > build/ci_release21.log 2>&1 & grade=$$!; \
 	echo "ci: the proofs run beside, log in build/ci_proofs.log"; \
 	$(MAKE) --no-print-directory -o eco-source $(CI_PROOFS) > build/ci_proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory ci-base || status=1; \
 	wait $$grade || { echo "ci: the 1,200 MHz grade's checks failed"; status=1; }; \
 	wait $$proofs || { echo "ci: the proofs failed"; status=1; }; \
-	cat build/ci_fcp1200.log build/ci_proofs.log; \
+	cat build/ci_release21.log build/ci_proofs.log; \
 	exit $$status
 
 ci-base:
-	signoff run signoff/fcp.toml -D design=$(DESIGN_JSON) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run signoff/fcp_eco2.toml --only $(ECO_CI_CHECKS) --out build/signoff_ci_eco2
-	$(MAKE) --no-print-directory flow-ci
+	signoff run signoff/fcp_release14.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_release14
+	$(MAKE) --no-print-directory release14-ci
 
 # Rate switch under traffic on the final routed netlist, with the duty-cycle distortion that timing of the
 # same layout gives at SS, TT and FF. The simulation has no delays.
@@ -194,13 +192,13 @@ rate-switch: eco duty-cycle
 	$(MAKE) --no-print-directory check-rate-switch RATE_NETLIST=$(BUILD)/$(FINAL).v
 	@cat $(BUILD)/checks/rate_switch.txt $(BUILD)/checks/duty_cycle.txt
 
-# The sign-off of the newest release of each grade: release 1.3 and release 2.0. The two chains share release
-# 1.2's final DEF, which both sign-off runs compare with, so their layouts and checks may run side by side
+# The sign-off of the newest release of each grade: release 1.4 and release 2.1. Both compare their abstract with
+# release 1.2's final DEF, which the frozen chain rebuilds, and their layouts and checks may run side by side
 # (make -j2 signoff). Two sign-off runs at once, beside a CI run, ran a 48 GB machine out of memory, so each
 # sign-off run waits for the other under one lock file.
 SIGNOFF_ARGS ?=
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock
-signoff: signoff-1.3 signoff-1200
+signoff: signoff-1.4 signoff-2.1
 
 # The whole sign-off of release 1.2, ECO 1: the frozen layout chain from synthesis through its ECO stage, the functional
 # ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then

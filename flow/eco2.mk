@@ -96,18 +96,18 @@ signoff-1.3: eco2-views
 	$(MAKE) --no-print-directory checks-eco2 || status=1; \
 	exit $$status
 
-# Hand-off views of the newest release of each grade, and their read-back. The three releases share one
-# abstract, so release 1.2's is written too and all three LEF files must be equal.
-.PHONY: views check-views check-views-fails
-views: eco2-views views-1.2
+# Hand-off views of release 1.3 and their read-back. It shares one abstract with releases 1.2 and 2.0, so all
+# three LEF files must be equal.
+.PHONY: views-1.3 check-views-1.3 check-views-fails-1.3
+views-1.3: eco2-views views-1.2 fcp1200-views
 
-check-views:
+check-views-1.3:
 	$(ECO2_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp_eco2
 	cmp $(ECO2_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
 	cmp $(ECO2_BUILD)/views/fcp_top.lef $(GRADE_BUILD)/views/fcp_top.lef
 	@echo "check-views: releases 1.2, 1.3 and 2.0 have the same abstract"
 
-check-views-fails:
+check-views-fails-1.3:
 	$(ECO2_MAKE) check-views-fails-build
 
 # Setup slack by path class at SS on release 1.2's final layout, and on ECO 2's layout placed and final

@@ -14,6 +14,7 @@ GRADE_CONSTRAINTS := constraints/fcp1200
 GRADE_SDC := $(sort $(wildcard $(GRADE_CONSTRAINTS)/*.sdc)) constraints/fcp_ports.sdc
 GRADE_CORE_CLOCK := core_clk=0.83333
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_CONFIG := signoff/fcp1200.toml
 GRADE_LAYOUT := FCP_CONSTRAINTS=$(GRADE_CONSTRAINTS) $(LAYOUT_GRADE)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONSTRAINTS="$(GRADE_SDC)" \
   FLOW_COMMON="flow/settings.tcl flow/load.tcl flow/grade.tcl $(GRADE_SDC)" \
@@ -96,7 +97,7 @@ grade-classes:
 # The project's checks on the grade's final layout, with its own clock targets, link stage and spare cells
 GRADE_CHECKS = CHECKS_BUILD=$(GRADE_BUILD) CHECKS_STAGE=$(FINAL) CHECKS_CHAINS=$(GRADE_BUILD)/scan_chains.txt \
   RATE_NETLIST=$(GRADE_BUILD)/$(FINAL).v SYNTH_NETLIST=$(GRADE_BUILD)/1_synth.v CHECKS_DESIGN=$(GRADE_DESIGN) \
-  CHECKS_WORK=build/checks/fcp1200
+  CHECKS_WORK=build/checks/$(notdir $(GRADE_BUILD))
 .PHONY: checks-fcp1200
 checks-fcp1200:
 	@status=0; \
@@ -122,11 +123,11 @@ signoff-1200: fcp1200-views eco1
 # floorplan check and the spare cells
 .PHONY: fcp1200-ci
 fcp1200-ci: fcp1200-place-global
-	signoff run signoff/fcp1200.toml --only lock,design --out build/signoff_ci_fcp1200
+	signoff run $(GRADE_CONFIG) --only lock,design --out build/signoff_ci_$(notdir $(GRADE_BUILD))
 	$(GRADE_MAKE) grade-check-flow CHECK_STAGE=$(GLOBAL)
 	$(MAKE) --no-print-directory check-flow-spares-fails
 	$(GRADE_MAKE) equivalence EQ_STAGE=$(GLOBAL)
-	signoff run signoff/fcp1200.toml --early $(GRADE_BUILD)/$(GLOBAL).def --out build/signoff_early_fcp1200
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/$(GLOBAL).def --out build/signoff_early_$(notdir $(GRADE_BUILD))
 	$(GRADE_MAKE) check-floorplan EARLY_STAGE=$(GLOBAL)
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(GRADE_BUILD)/$(GLOBAL).def \
 	  SPARES_FIGURES=$(GRADE_BUILD)/checks/spares_$(GLOBAL).txt
@@ -148,7 +149,7 @@ grade-check-flow:
 
 # The same judgement on a copy of func64's report in which a functional flop is unclocked as well, which it
 # must refuse
-check-flow-spares-fails: DOCTORED_FLOW := build/checks/flow_spares
+check-flow-spares-fails: DOCTORED_FLOW := build/checks/flow_spares_$(notdir $(GRADE_BUILD))
 check-flow-spares-fails:
 	@rm -rf $(DOCTORED_FLOW) && mkdir -p $(DOCTORED_FLOW)
 	awk 'NR == 1 { $$4 += 1 } { print } END { print "  u_credit_mgr.granted[0]$$_SDFF_PP0_/CLK" }' \
@@ -164,8 +165,6 @@ check-flow-spares-fails:
 
 # The grade's hand-off views beside release 1.2's, and their read-back
 .PHONY: check-views-1200
-views: fcp1200-views
-check-views: check-views-1200
 check-views-1200:
 	$(GRADE_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp1200
 

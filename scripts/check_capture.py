@@ -29,7 +29,9 @@ def settled_state(name, rate_sel):
     if match:
         return "0101"[int(match.group(1))]
     rate_mux = {"u_rate_mux.u_req64": rate_sel, "u_rate_mux.u_en64": 1 - rate_sel,
-                "u_rate_mux.u_req32": 1 - rate_sel, "u_rate_mux.u_en32": rate_sel}
+                "u_rate_mux.u_req32": 1 - rate_sel, "u_rate_mux.u_en32": rate_sel,
+                "u_rate_mux.u_taken64": rate_sel, "u_rate_mux.u_taken32": 1 - rate_sel,
+                "u_rate_mux.u_dwell64": rate_sel, "u_rate_mux.u_dwell32": 1 - rate_sel}
     if name in rate_mux:
         return str(rate_mux[name])
     return None

@@ -27,11 +27,33 @@ ECO2_RUNS = {
 }
 ECO2_RUNS.update({plusargs: ("pass", "pass") for plusargs in ECO1_RUNS})
 
+# Runs of the repairs' bench, with the outcome each must have on release 1.3's RTL and on release 1.4's. Release 1.3
+# passes the backlog release at 833.33 ps, where its buffer hides the lost slots of that traffic. ECO 1's and ECO
+# 2's runs are judged on release 1.4 alone, because ECO 2's sweeps aim at release 1.4's frame FIFO timing.
+ECO3_RUNS = {
+    "+test=dense_markers": ("fail", "pass"),
+    "+test=dense_frames": ("fail", "pass"),
+    "+test=dense_cuts": ("fail", "pass"),
+    "+test=rate_reverse": ("fail", "pass"),
+    "+test=short_frames": ("fail", "pass"),
+    "+test=unit_backlog": ("fail", "pass"),
+    "+test=unit_backlog +core_ps=833.33": ("pass", "pass"),
+    "+test=cut_latency": ("fail", "pass"),
+}
+ECO3_RUNS.update({plusargs: (None, "pass") for plusargs in ECO2_RUNS if plusargs not in ECO3_RUNS})
+
+# The same runs on release 2.1, the 1,200 MHz grade, at its own core clock
+RELEASE21_RUNS = {plusargs: (None, "pass") for plusargs in ECO3_RUNS if "core_ps" not in plusargs}
+
 ECOS = {
     "eco1": {"title": "ECO 1", "before": "release 1.1", "after": "release 1.2", "config": "signoff/fcp.toml",
              "runs": ECO1_RUNS},
     "eco2": {"title": "ECO 2", "before": "release 1.2", "after": "release 1.3", "config": "signoff/fcp_eco2.toml",
              "runs": ECO2_RUNS},
+    "eco3": {"title": "The repairs", "before": "release 1.3", "after": "release 1.4",
+             "config": "signoff/fcp_release14.toml", "runs": ECO3_RUNS},
+    "release21": {"title": "The repairs", "before": "none", "after": "release 2.1",
+                  "config": "signoff/fcp1200_release21.toml", "runs": RELEASE21_RUNS},
 }
 
 # A loaded report made a level of the load and the packer's spare cell, the form that design review finding H1
@@ -116,7 +138,10 @@ def main():
     parser.add_argument("--frozen", default="design.json", help="design description of release 1.1")
     parser.add_argument("--eco1-source", default="build/fcp_eco1/src", help="ECO 1's patched sources")
     parser.add_argument("--eco2-source", default="build/fcp_eco2/src", help="ECO 2's patched sources")
-    parser.add_argument("--eco", nargs="+", choices=sorted(ECOS), default=sorted(ECOS))
+    parser.add_argument("--release14-source", default="build/fcp_release14/src", help="release 1.4's sources")
+    parser.add_argument("--release21-source", default="build/fcp1200_release21",
+                        help="release 2.1's build, whose design description has its core clock")
+    parser.add_argument("--eco", nargs="+", choices=sorted(ECOS), default=["eco1", "eco2"])
     parser.add_argument("--side", nargs="+", choices=["before", "after"], default=["before", "after"])
     parser.add_argument("--rtl", action="append", default=[], metavar="ECO:SIDE=DESIGN",
                         help="take the RTL of one side from another design description")
@@ -128,12 +153,16 @@ def main():
 
     if os.path.exists(args.figures):
         os.remove(args.figures)
-    sources = {"eco1": args.eco1_source, "eco2": args.eco2_source}
+    sources = {"eco1": args.eco1_source, "eco2": args.eco2_source, "eco3": args.release14_source,
+               "release21": args.release21_source}
     designs = {
         ("eco1", "before"): args.frozen,
         ("eco1", "after"): os.path.join(args.eco1_source, "design.json"),
         ("eco2", "before"): os.path.join(args.eco1_source, "design.json"),
         ("eco2", "after"): os.path.join(args.eco2_source, "design.json"),
+        ("eco3", "before"): os.path.join(args.eco2_source, "design.json"),
+        ("eco3", "after"): os.path.join(args.release14_source, "design.json"),
+        ("release21", "after"): os.path.join(args.release21_source, "design.json"),
     }
     notes = {}
     results = {}
@@ -151,13 +180,17 @@ def main():
         for eco in args.eco:
             info = ECOS[eco]
             for side in args.side:
+                index = 0 if side == "before" else 1
+                runs = [plusargs for plusargs, expected in info["runs"].items() if expected[index] is not None]
+                if not runs:
+                    continue
                 rtl = rtl_files(designs[(eco, side)])
                 if eco == "eco2" and side == "after" and args.level_report:
                     rtl = level_report_rtl(rtl, os.path.join(args.work, "level_report_rtl"))
                     notes[(eco, side)] = ", with a level loaded report"
                 label = f"{info['title']} on {info[side]}'s RTL{notes.get((eco, side), '')}"
                 folder = os.path.join(args.work, f"{eco}_{side}")
-                results[(eco, side)] = run_bench(label, info["runs"], rtl, sources[eco], folder, info["config"])
+                results[(eco, side)] = run_bench(label, runs, rtl, sources[eco], folder, info["config"])
     except (OSError, ValueError, KeyError, RuntimeError) as error:
         say(f"cannot check: {error}")
         say("FAIL")
@@ -173,6 +206,8 @@ def main():
             name = run_name(plusargs)
             for side in args.side:
                 want = expected[0] if side == "before" else expected[1]
+                if want is None:
+                    continue
                 where = f"{info['title']} {name} on {info[side]}'s RTL{notes.get((eco, side), '')}"
                 count += 1
                 if name not in results[(eco, side)]:
