@@ -75,34 +75,22 @@ In functional operation ``test_mode`` and ``scan_en`` are 0.
 Speed grades
 ------------
 
-The block comes in two speed grades that differ in the period of ``core_clk``. Release 1.3 is the current
-release of the 1,062.5 MHz grade, and release 2.0 that of the 1,200 MHz grade. Release 1.2, the release of the
-1,062.5 MHz grade before 1.3, is described here as well. Every port, register, encoding and bound on this page
-holds for all three releases, except where a release is named. The releases differ in the depth of the crossbar
-output's read-ahead buffer and in the event that makes ``STATUS`` report the free list loaded.
-
-======= =========== ======================================= ================================================
-Release Grade       Read-ahead buffer                       Free list reported loaded (Register port)
-======= =========== ======================================= ================================================
-1.2     1,062.5 MHz two bank words                          when the load ends
-1.3     1,062.5 MHz three bank words, at most four beats    once the packer holds its first cell
-2.0     1,200 MHz   three bank words, at most four beats    when the load ends
-======= =========== ======================================= ================================================
-
-The deeper buffer lets reads run further ahead. In releases 1.3 and 2.0 the order in which lanes interleave at
-the crossbar, and the cycle in which a freed buffer's credit request is offered, can therefore differ by a few
-cycles from release 1.2, always within the rules of this page. Times that are counted in core cycles are shorter
-in the 1,200 MHz grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that
-involve the core clock come to the times below at 64GFC (a link cycle of 2,352.9 ps). The last two rows run from
-a core reset to the rise of ``STATUS`` bit 0 (Register port).
+The block comes in two speed grades that differ in the period of ``core_clk``. Release 1.4 is the current
+release of the 1,062.5 MHz grade, and release 2.1 that of the 1,200 MHz grade. Both have the same RTL, and every
+port, register, encoding and bound on this page holds for both. Earlier releases are described by this page at
+their own commits, which the README names. Times that are counted in core cycles are shorter in the 1,200 MHz
+grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that involve the core
+clock come to the times below. The cut-through rows run from the SOF at ``lnk_rx_data`` to the first beat at
+``xbar_data``, the freed-buffer row to the rise of ``lnk_rdy_req``, and the last row from a core reset to the rise
+of ``STATUS`` bit 0 (Register port).
 
 =============================== ================= ============================= =============================
 Bound                           Cycles            1,062.5 MHz (941.18 ps)       1,200 MHz (833.33 ps)
 =============================== ================= ============================= =============================
-Cut-through SOF to first beat   5 link + 12 core  11.76 + 11.29 = 23.1 ns       11.76 + 10.0 = 21.8 ns
-Freed buffer to ``lnk_rdy_req`` 4 core + 4 link   3.76 + 9.41 = 13.2 ns         3.33 + 9.41 = 12.7 ns
-Reset to loaded, 1.2 and 2.0    256 core          240.9 ns                      213.3 ns
-Reset to loaded, release 1.3    259 core          243.8 ns
+Cut-through at 64GFC            5 link + 12 core  11.76 + 11.29 = 23.1 ns       11.76 + 10.0 = 21.8 ns
+Cut-through at 32GFC            5 link + 12 core  23.53 + 11.29 = 34.8 ns       23.53 + 10.0 = 33.5 ns
+Freed buffer at 64GFC           4 core + 4 link   3.76 + 9.41 = 13.2 ns         3.33 + 9.41 = 12.7 ns
+Reset to loaded                 259 core          243.8 ns                      215.8 ns
 =============================== ================= ============================= =============================
 
 Link receive
@@ -145,8 +133,15 @@ before its EOF:
 - the link domain is reset.
 
 After an oversize cut the rest of the frame is discarded up to the next SOF. A frame is at least 7 words (two
-beats); a shorter one is ended with EOFa as well. A frame that ends before its second word has no lane and is
-counted in ``ABORTS`` alone. Data words outside a frame, and an EOF with no frame open, are ignored.
+beats); a shorter one is ended with EOFa as well. A frame of two words or more is judged by its lane like any
+other (Credits) and delivered with its words and EOFa. A frame that ends before its second word has no lane and
+is counted in ``ABORTS`` alone.
+
+The path to the core takes 1.25 frame beats or markers per 64GFC link cycle on average, enough for frames of seven
+words or more at any spacing and a BB_SCs after every second frame of a lane (specification, Frame FIFO rate).
+Traffic that gives more for long enough, such as runs of frames shorter than seven words, fills it. A frame that
+then finds no room is ended by the block and counted in ``ABORTS``, also on a lane of ``NUM_LANES`` or more, and a
+BB_SCs that finds no room is lost, so that the next BB_SCs of its lane recovers its credits. Data words outside a frame, and an EOF with no frame open, are ignored.
 
 Credits
 -------
@@ -285,12 +280,11 @@ each unit among lanes that have the unit's words stored and ``xbar_lane_ready`` 
 mode is offered only once its frame is complete. A lane in cut-through mode is offered as soon as its next unit
 is stored. ``xbar_valid`` falls only when no lane has a unit ready.
 
-Release 1.2 breaks that last rule in one case. When a stored backlog of several lanes ends while full-size frames
-are being written, every lane's last unit can be a one-beat word in the same bank, and the two-word read-ahead
-buffer can run dry. At 941.18 ps ``xbar_valid`` is then low for up to 4 of 172 core cycles of the backlog while
-lanes have units ready, at 19 of 77 release times of the backlog in 250 ps steps. No beat is lost, repeated or
-reordered. Releases 1.3 and 2.0 keep the rule, because their buffer holds a third word in reserve behind one-beat
-units.
+A run of one-beat units at the end of a stored backlog leaves one unit a cycle, and a packer write to the bank of
+the next read delays that read by a cycle. The read-ahead buffer keeps ``xbar_valid`` at 1 through two such delays
+in a run. Three or four can meet in one run only when the frame lengths put each lane's last unit in the bank
+that the packer writes just as its read comes up, and ``xbar_valid`` can then fall for one or two cycles while
+lanes have units ready. No beat is lost, repeated or reordered.
 
 ``xbar_lane_ready[i]`` stops the choice of lane i from the cycle after it is sampled 0. Beats of lane i already
 chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is
@@ -338,23 +332,11 @@ Address  Name               Access Fields
 ======== ================== ====== ====================================================================
 
 ``STATUS`` bit 0 is 0 from a core reset until the free list is reported loaded, and then stays 1 until the next
-core reset. It rises at the edge below, counting as edge 0 the core clock edge at which the release of
-``rst_core_n`` reaches the core registers (Resets).
-
-======== ===== ==========================================================================================
-Release  Edge  Event
-======== ===== ==========================================================================================
-1.2, 2.0 256   The free list has written its 256 cells.
-1.3      259   The packer holds its first cell, one edge after it took the cell from the free list.
-======== ===== ==========================================================================================
-
-A write of ``ENABLE`` at 1 while bit 0 is 0 is refused: ``ENABLE`` stays 0, and the write is acknowledged. In
-releases 1.2 and 2.0 the refusal ends with the load, three core cycles before the packer holds its first cell.
-An ``ENABLE`` write that lands just after the load is therefore taken, and a credited frame that reaches the lane
-in the next cycle is dropped in ``DROP_NO_BUFFER``. With these releases, write ``ENABLE`` only after a read of
-``STATUS`` has shown the free list loaded. Release 1.3 reports the list loaded only once the packer holds a
-cell, so an ``ENABLE`` write that is taken can no longer race the packer's first cell, and the rule is not
-needed.
+core reset. It rises at edge 259, when the packer holds its first cell, one edge after it took the cell from the
+free list, counting as edge 0 the core clock edge at which the release of ``rst_core_n`` reaches the core registers
+(Resets). A write of ``ENABLE`` at 1 while bit 0 is 0 is refused: ``ENABLE`` stays 0, and the write is
+acknowledged. Because the list is reported loaded only once the packer holds a cell, an ``ENABLE`` write that is
+taken cannot race the packer's first cell.
 
 A write of ``ALLOT`` above the descriptor queue depth, 64 / ``NUM_LANES`` rounded down, or one that would take
 the sum of the allotments above 15, is refused and leaves the old value. A refusal of ``ENABLE`` or ``ALLOT``
@@ -424,8 +406,9 @@ port sees it rise in the same cycle as its own change.
 
 No phase of the link clock at the block's link root is shorter than 1.17 ns during the switch. A frame in
 progress when the rate changes is ended with EOFa; no other frame is lost. If ``lnk_rate_sel`` returns to its
-old value before the switch is done, ``lnk_rate_busy`` stays 1 until the link clock runs again, and the frame in
-progress is lost.
+old value before the switch is done, ``lnk_rate_busy`` stays 1 until the link clock runs again from the selected
+source and the link domain has settled, and falls once. A frame in progress is then ended with EOFa if the link
+domain saw the other rate, and the link root may miss a few cycles.
 
 Test
 ----

@@ -23,30 +23,36 @@ mgmt_clk   8 ns        test mux          register port handshake
 scan_clk   10 ns       every test mux    shift and capture
 ========== =========== ================= =====================================================================
 
-The rate mux selects ``lnk64_clk`` or ``lnk32_clk`` without glitches. Each input clock has its own enable
-register pair. A change of ``lnk_rate_sel`` first clears the old clock's enable, at a falling edge of the old
-clock, and only once that is seen on the new clock sets the new clock's enable, again at a falling edge. The
+The rate mux selects ``lnk64_clk`` or ``lnk32_clk`` without glitches. Each input clock has its own request and
+enable registers. A change of ``lnk_rate_sel`` first clears the old clock's enable, at a falling edge of the old
+clock, and only once that is seen on the new clock sets the new clock's enable, again at a falling edge. A clock
+is asked for only while the other clock is neither enabled nor requested, and the request is read through a twin
+of the request register (``u_taken64``, ``u_taken32``) on the same clock net, because the request register is the
+first stage of the select's synchronizer and feeds its enable register alone. Each request is held until a rising
+edge of its clock has seen its enable, so a clock that is enabled at all runs for two rising edges at least. The
 output is ``NAND(NAND(clk64, en64), NAND(clk32, en32))``, so rise and fall pass through the same number of
 inverting stages. The test muxes have the same two-level NAND form, with ``test_mode`` as a static select.
 
-``lnk_rate_busy`` is the exclusive OR of ``lnk_rate_sel`` and the rate as the link domain sees it, which is the
-decoder's synchronized copy of the 32GFC enable. It rises as soon as the pin changes, and falls two cycles after
-the new clock runs, once the decoder has cut the frame that was open. A frame that the port starts after the
-fall is never taken for the frame in flight.
+``lnk_rate_busy`` is 0 only while one clock is requested and enabled alone, that clock matches ``lnk_rate_sel``,
+and the link domain has held that rate for three edges, so that the decoder has cut the frame that was open. Busy
+is a NOR of two AND terms of six inputs, which disagree on five of them, so it moves once for a change of one
+input. It rises as soon as the pin changes and falls once the switch is done, also when the pin changes back
+before the switch is done. A twin and its request register sample the same input at the same edge, so they
+disagree only when the select changes within a register's resolution window of that edge. A frame that the port
+starts after the fall is never taken for the frame in flight.
 
 The 1,200 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 
 The block is also built as a 1,200 MHz grade, in which ``core_clk`` has a period of 833.33 ps and every other
-clock is as in the table. The grade takes release 1.2's RTL (the frozen sources with the patches in ``eco/``) and
-one patch of its own, ``eco/fcp1200_rtl.patch``, which deepens the crossbar output's read-ahead buffer (see Data
-flow). No pipeline stage is added or moved, and every count of this page and the interface page holds for both
-grades. The deeper buffer lets reads run further ahead, so lanes can interleave at the crossbar, and freed cells
-come back, a few cycles earlier than in release 1.2. Release 1.3 of the 1,062.5 MHz grade has the same buffer.
-Times that are counted in core cycles shrink by the ratio of the periods, and the cut-through bound at 64GFC becomes
-21.8 ns in place of 23.1 ns (interface page, Speed grades). Rules that rest on the ratio of the clocks keep more
-room. Two core cycles are now 1.67 ns against a link cycle of at least 2.34 ns (Frame FIFO read gap), and every
-crossing is bounded to the shorter core period. The grade's layout is described in the physical design page.
+clock is as in the table. From releases 1.4 and 2.1 on, both grades take the same RTL, the frozen sources with the
+patches in ``eco/``, and each is synthesized and laid out for its own core clock. No pipeline stage differs, and
+every count of this page and the interface page holds for both grades. Times that are counted in core cycles
+shrink by the ratio of the periods, and the cut-through bound becomes 21.8 ns in place of 23.1 ns at 64GFC and
+33.5 ns in place of 34.8 ns at 32GFC (interface page, Speed grades). Rules that rest on the ratio of the clocks
+keep more room. Two core cycles are now 1.67 ns against a link cycle of at least 2.34 ns (Frame FIFO read gap),
+and every crossing is bounded to the shorter core period. The grades' layouts are described in the physical
+design page.
 
 Resets
 ------
@@ -80,6 +86,16 @@ SOF lands in word 0, checks the CRC over 128 bits per cycle, and writes 128-bit 
 primitives and Link Reset completions travel through the same FIFO as markers, in order with the frames.
 VC_RDY and BB_SCr go to the partner credit counters in the link domain.
 
+One link cycle can give up to five entries (a held full beat, a last beat or a pad beat, a Link Reset marker and
+BB_SCs markers), so the decoder places them in an output queue of eight entries and moves up to two a cycle from
+it into the frame FIFO, oldest first. When the queue is empty the cycle's entries go to the FIFO in the same cycle,
+so an idle path adds no link cycle to a frame. A frame whose lane is ``NUM_LANES`` or more is sent as one entry at
+its end, first and last at once and carrying its delimiter, because the packer drops it at its first beat. A
+frame with fewer than two words has no lane, and a frame whose first entry finds the queue full cannot be
+delivered. Neither takes credit. The decoder counts them and sends the count as one entry of kind 3, up to 15
+frames at a time, which the packer adds to ``ABORTS``. A two-word frame inside one link cycle (SOF in word 0, the
+ending delimiter in word 3) is delivered like any other two-word frame, as a beat and a pad beat.
+
 On the core side the FIFO is read whenever it is not empty, except in the cycle after a read, so it never holds
 back the link. The packer pairs
 beats into 256-bit bank words and writes cell word w of a cell to bank 0, 2, 1 and 3 for w = 0, 1, 2 and 3. It
@@ -96,19 +112,40 @@ same cycle, so a read can slip by a cycle. The read-ahead buffer hides that slip
 frame alternate between the bank pairs (banks 0 and 1, banks 2 and 3).
 
 That holds within one frame but not at the end of a backlog of several lanes, where the round robin can leave every
-lane's last unit as a one-beat word in the same bank, so that consecutive reads use the same pair. A write to that
-bank then runs release 1.2's buffer of two words dry (design review G5). Releases 1.3 and 2.0 therefore have a
-buffer that holds three words but never more than four beats. A word moves in only if fewer than three words are
-held or one leaves in the same cycle, and if the beats held, less the beat leaving, plus its own come to at most
-four. A bank pair whose register is still capturing a word takes a new read only if that word will fit by the same
-count. The cap keeps the beats that can wait behind the output as they were, so the crossbar's lane ready allowance
-holds, and with two-beat words alone these rules are the two-word buffer's.
+lane's last unit as a one-beat word, so that a run of one-beat units leaves one a cycle. The buffer holds up to four
+words but never more than four beats. A word moves in only if fewer than four words are held or one leaves in the
+same cycle, and if the beats held, less the beat leaving, plus its own come to at most four. A bank pair whose
+register is still capturing a word takes a new read only if that word will fit by the same count. The entries are
+written and read through explicit four-way selects on two-bit pointers. The beat cap keeps the beats that can wait
+behind the output at 12 (the output register, the skid buffer, the buffer, the two pair registers and the word
+being captured), which the buffer proof shows, so the crossbar's lane ready allowance holds with the grant
+register's two beats, and so do the frames whose buffers are already freed while their last beats still wait.
 
-Release 1.3, which is release 1.2 with ``eco/eco2_rtl.patch``, writes and reads the three entries through explicit
-three-way selects on pointers that count 0, 1 and 2 and then wrap, so no select reaches outside the buffer and the
-equivalence check can compare unknowns strictly. Release 2.0 indexes the entries with the same two-bit pointers
-directly, which never reach 3 (design review G7). The two have the same rules and the same behaviour at the
-crossbar.
+Lost read slots
+~~~~~~~~~~~~~~~
+
+During a run of one-beat units the crossbar takes one beat per core cycle and the forwarder issues at most one read
+per cycle, so the buffer cannot gain on the output. Every read slot lost in the run lowers the lead by a cycle, and
+only a two-beat unit gives one back. A packer write blocks a read of its bank for one cycle, so it costs at most
+one slot. Writes come one per two link cycles, which is 5 core cycles at 941.18 ps (4 to 6 when a pointer
+synchronizer resolves late) and 5 or 6 at 833.33 ps. The lead that a run starts with is set by the beat cap and the
+words held: with four one-beat words in reserve the buffer hides two lost slots wherever they fall in the run.
+Release 1.3's buffer of three words hides one or two, depending on where the slots fall.
+
+================ ============ ============ =======================================================
+Run              941.18 ps    833.33 ps    Lost slots
+================ ============ ============ =======================================================
+one bank         2            2            one write of the run's bank, one of the bank of a
+                                           two-beat unit of the frame being written
+banks in turn    up to 4      up to 4      14 units in 18 cycles, each write meeting the read of
+                                           its bank
+================ ============ ============ =======================================================
+
+The first row is the backlog of stored lanes whose frames all end in the same cell word while one lane is written
+at the full link rate, and the buffer hides it at both core clocks. The second needs frame lengths that put each
+lane's last word in the bank that the packer writes just as its read comes up. There the buffer hides two of the
+four slots, and ``xbar_valid`` can fall for up to two cycles in the run. A deeper beat cap would hide them, but
+it would raise the beats that wait behind the output above 12.
 
 Memories
 --------
@@ -178,8 +215,9 @@ Frame FIFO entry, written by the decoder and read in the core:
 ============ ========== =====================================================================
 Field        Width      Meaning
 ============ ========== =====================================================================
-``kind``     2          0 frame beat, 1 BB_SCs marker, 2 Link Reset completion marker
-``lane``     LANE_BITS  lane of the frame or of the BB_SCs
+``kind``     2          0 frame beat, 1 BB_SCs marker, 2 Link Reset completion marker, 3 abort count
+``lane``     LANE_BITS  lane of the frame or of the BB_SCs, or the number of frames (1 to 15) of an
+                        abort count
 ``bad_lane`` 1          the frame's lane field is ``NUM_LANES`` or more (frame beats)
 ``first``    1          first beat of the frame
 ``last``     1          last beat of the frame
@@ -193,8 +231,10 @@ Field        Width      Meaning
 ``data``     128        frame words, word 0 in bits 31:0
 ============ ========== =====================================================================
 
-The core pops the FIFO in every cycle in which it is not empty and which does not follow a pop. The packer
-takes the frame beats and the credit manager the markers.
+A FIFO word holds two entries and a valid bit for the second (bit 2 × ``FF_ENTRY_BITS``), the first entry in
+the low bits. The core takes one entry in every cycle in which the FIFO is not empty and which does not follow a
+take, and moves the read pointer on after the word's last entry (register ``rd_second`` marks the second). The
+packer takes the frame beats and the abort counts, the credit manager the BB_SCs and Link Reset markers.
 
 Frame FIFO read gap
 ~~~~~~~~~~~~~~~~~~~
@@ -203,17 +243,49 @@ The packer judges a frame's credit at its first beat from the registered ``credi
 manager takes that credit a cycle later. The recovery that a BB_SCs marker starts reaches ``credit_avail`` two
 cycles after the marker is read, one cycle later than a Link Reset completion does. After a new cell the
 free-list output refills in the third cycle, and the spare cell covers one more new cell in between. Because
-every frame has at least two beats, new cells then come at most in pairs two cycles apart, followed by at least
-four cycles without one. All of this holds only if entries reach the core at most once in two core cycles. The link writes at most one entry per link cycle, and
-a link cycle (at least 2.34 ns, even during a rate switch) is longer than two core cycles (1.88 ns), but a write
-pointer synchronizer whose first stage resolves a cycle late delays one entry and lets the next follow in the
-adjacent cycle.
+every frame that the packer stores has at least two beats, new cells then come at most in pairs two cycles apart,
+followed by at least four cycles without one. All of this holds only if entries reach the core at most once in two
+core cycles. A write pointer synchronizer whose first stage resolves a cycle late would delay one word and let the
+next follow in the adjacent cycle, and the two entries of a word would follow each other at once.
 
 The read side of the frame FIFO therefore shows the FIFO empty in the core cycle after each read. A register
 (``rd_gap``) holds the previous cycle's pop and is cleared by the read side's reset, and while it is set the
-read side's view of the write pointer equals its own read pointer. The core then takes at most one entry in two core cycles
-whatever the synchronizers do, and a late resolution only delays an entry by a cycle. The drain rate, one
-entry in 1.88 ns, stays above the link's 2.34 ns, so the FIFO never fills at the specification's clocks.
+read side's view of the write pointer equals its own read pointer. The gap follows the first entry of a word as
+well as the second. The core then takes at most one entry in two core cycles whatever the synchronizers do, and a
+late resolution only delays an entry by a cycle.
+
+Frame FIFO rate
+~~~~~~~~~~~~~~~
+
+The core drains one entry in 1.88 ns, which is 1.25 entries per 64GFC link cycle and 2.5 per 32GFC link cycle.
+The link writes at most one FIFO word, so two entries, per link cycle. A frame of W words (7 to 12 here) gives
+ceil(W / 4) beats, and with its SOF, its EOF and a gap of G ordered sets it takes (W + 2 + G) / 4 link cycles.
+The table gives the entries per 64GFC link cycle for frames back to back, with a gap of one BB_SCs or of none.
+
+=========== ===== ============================== ==============================
+Frame words Beats One BB_SCs between frames      No gap
+=========== ===== ============================== ==============================
+7           2     3 / 2.50 = 1.20                2 / 2.25 = 0.89
+8           2     3 / 2.75 = 1.09                2 / 2.50 = 0.80
+9           3     4 / 3.00 = 1.33                3 / 2.75 = 1.09
+10          3     4 / 3.25 = 1.23                3 / 3.00 = 1.00
+11          3     4 / 3.50 = 1.14                3 / 3.25 = 0.92
+12          3     4 / 3.75 = 1.07                3 / 3.50 = 0.86
+=========== ===== ============================== ==============================
+
+Only 9-word frames each followed by a BB_SCs go above 1.25. With ``BB_SC_N`` of 1 or more a lane sends a BB_SCs
+after at most every second of its frames, so a run of frames that are each followed by a BB_SCs has every frame
+on a different lane and is at most 15 frames long. Such a run leaves 15 × (4 − 1.25 × 3) = 3.75 entries behind,
+and the frames after it, without a BB_SCs, drain them at 0.16 entries per link cycle. Taken over a lane's two
+frames the 9-word case gives 7 entries in 5.75 link cycles (1.22). Nine-word frames with one or two ordered sets
+between them and a BB_SCs after every second frame give 3.5 entries in 3.25 link cycles (1.08). With ``BB_SC_N``
+at 0 the partner sends no BB_SCs, and the no-gap column holds. At 32GFC every case is below 2.5.
+
+Traffic above 1.25 entries per link cycle is not legal traffic, for example runs of frames shorter than seven
+words. The FIFO and the output queue then fill, and a frame whose first entry finds no room is counted in the
+abort count entry, while one that loses a later entry is ended by the decoder with an EOFa beat as soon as there
+is room. In both cases ``ABORTS`` counts it. A BB_SCs marker that finds no room is lost, and the next BB_SCs of
+its lane recovers its credits, because the recovery count is taken modulo 2^BB_SC_N.
 
 The credit manager takes a frame's credit a cycle after the packer's check, and it takes it on the credit that
 the packer saw (``avail_seen``, ``credit_avail`` one cycle late), not on the current ``credit_avail``. A credit
