@@ -633,3 +633,75 @@ column says.
      - low
      - The project's equivalence job ran on release 1.3's final netlist.
      - ``runs/eco2_layout.rst``
+
+Releases 1.4 and 2.1
+--------------------
+
+The repairs of the link path, the rate mux and the crossbar output change the architecture of the path from the
+decoder to the core, so their patches, the specification and the interface page were reviewed against the
+requirements before sign-off, by working cases through the patched RTL, the placed and routed netlists of the
+first layout, the unit benches and the buffer proof. The review found the frame FIFO path, its read gap, the
+bypass order, the abort count and the 12-beat output stage sound, and the eight faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The grade's link stage took release 1.2's XOR2 for the rate mux's ``u_busy``, now a NOR of the two done
+       terms, so the first layout of release 1.4 drove ``lnk_rate_busy`` inverted from placement on.
+     - serious
+     - The link stage takes release 1.2's cell only in another drive or threshold of the same function
+       (``65d85d0``), and the layouts were made again.
+     - the sign-off command's equiv check; ``make checks-release14`` (link stage, rate switch)
+   * - K2
+     - A select that returns within half a clock period after the new clock's request is taken enables both
+       clocks for a moment, with a link root phase of 0.69 ns in 19 of 232 returns, because each clock waited for
+       the other's enable and not its request. The frozen mux has done so since release 1.0.
+     - serious
+     - Each want gate also waits for the other request's twin to drop (``ce17654``).
+     - ``tb_rate_mux`` (0 of 248 switches with both enables, shortest phase 1.177 ns); ``rate_reverse``
+   * - K3
+     - A twin that takes the select at an edge where its request register does not lets busy fall, rise and fall
+       again, and the root misses a pulse.
+     - moderate
+     - The twins hang on the request register's clock net beside it (K4), so both take the same input at the same
+       edge and can disagree only within a register's resolution window. Not removed: reading the request
+       register itself would break the select's synchronizer.
+     - the specification's Clocks and domains states it; no run
+   * - K4
+     - The tree builder put the twins and dwell registers on link tree leaves, one insertion delay after the
+       request registers.
+     - moderate
+     - ``flow/fcp1200/cts.tcl`` hangs them on the request register's net (``65d85d0``).
+     - the layout records (``runs/release14_layout.rst``)
+   * - K5
+     - A run of one-beat units that meets three or four packer writes of the banks it reads still drops
+       ``xbar_valid`` for one or two cycles; the buffer hides two.
+     - moderate
+     - Not fixed. A six-beat cap would hide four, but the output stage would then hold 14 beats, above the
+       bench's 12-beat freed-buffer allowance. The interface page states the case, and ``tb/pending`` lists it.
+     - ``tb_xbar_out`` (0 to 2 slots must pass; 3 and 4 are reported)
+   * - K6
+     - The integration notes still named release 1.3 as current, its three-word buffer, busy as a function of a
+       link-domain register, and busy falling two link cycles after the new clock runs.
+     - moderate
+     - The integration notes describe releases 1.4 and 2.1.
+     - reading of the integration notes
+   * - K7
+     - The interface page said that a returned select loses the frame in progress, which happens only if the link
+       domain saw the other rate.
+     - low
+     - The Rate switch section says so.
+     - ``rate_reverse``
+   * - K8
+     - A frame on a lane of ``NUM_LANES`` or more that finds no room in an overload is counted in ``ABORTS``, not
+       ``DROP_LANE``, which the interface page did not say.
+     - low
+     - The Link receive section states what overload does.
+     - ``dense_cuts`` (no overload); no overload run
