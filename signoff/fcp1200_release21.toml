@@ -104,14 +104,14 @@ reason = "lnk_rate_busy is an asynchronous status output that the port synchroni
 scheme = "synchroniser"
 from = ["u_rate_mux.u_taken32", "u_rate_mux.u_taken64"]
 to = ["u_rate_mux.u_req64", "u_rate_mux.u_req32"]
-gated_by = ["lnk_rate_sel"]
+gated_by = ["lnk_rate_sel", "u_rate_mux.u_en32", "u_rate_mux.u_en64"]
 reason = "each request's twin enters the other clock's request register beside that clock's enable, so that a request taken just before the select returns keeps the other clock off; the request register and the enable register synchronize it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["lnk_rate_sel"]
 to = ["u_rate_mux.u_req64", "u_rate_mux.u_req32"]
-gated_by = ["u_rate_mux.u_en32", "u_rate_mux.u_en64"]
+gated_by = ["u_rate_mux.u_en32", "u_rate_mux.u_en64", "u_rate_mux.u_taken32", "u_rate_mux.u_taken64"]
 reason = "the asynchronous rate select enters the glitch-free mux through a request register on each link clock; the other clock's enable gates it for break-before-make"
 
 [[crossing]]
@@ -148,7 +148,7 @@ reason = "in capture each reset pin still enters every domain through its own re
 scheme = "synchroniser"
 from = ["u_rate_mux.u_en64", "u_rate_mux.u_en32"]
 to = ["u_rate_mux.u_req32", "u_rate_mux.u_req64"]
-gated_by = ["lnk_rate_sel"]
+gated_by = ["lnk_rate_sel", "u_rate_mux.u_taken32", "u_rate_mux.u_taken64"]
 modes = ["capture"]
 reason = "break-before-make: each clock's enable enters the other clock's request register, the first of the two registers (request, then enable) that synchronize the select on that clock, where it joins the rate select; the functional modes hold both enables by case analysis"
 
