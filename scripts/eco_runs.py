@@ -42,8 +42,12 @@ ECO3_RUNS = {
 }
 ECO3_RUNS.update({plusargs: (None, "pass") for plusargs in ECO2_RUNS if plusargs not in ECO3_RUNS})
 
-# The same runs on release 2.1, the 1,200 MHz grade, at its own core clock
-RELEASE21_RUNS = {plusargs: (None, "pass") for plusargs in ECO3_RUNS if "core_ps" not in plusargs}
+# The same runs on release 2.1, the 1,200 MHz grade, at its own core clock. ECO 2's traffic sweep is left out:
+# it needs a first beat checked two core cycles after the last beat of the frame before, one link cycle later,
+# and at 833.33 ps the two are two core cycles apart only when the last beat lands within 147 ps of a core edge,
+# which the sweep does not aim at (it keeps 150 ps from every core edge).
+RELEASE21_RUNS = {plusargs: (None, "pass") for plusargs in ECO3_RUNS
+                  if "core_ps" not in plusargs and plusargs != "+test=enable_in_traffic"}
 
 ECOS = {
     "eco1": {"title": "ECO 1", "before": "release 1.1", "after": "release 1.2", "config": "signoff/fcp.toml",
