@@ -13,7 +13,7 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
    output logic clk_out,
    output logic rate32,
    output logic busy
-@@ -14,23 +15,55 @@
+@@ -14,23 +15,56 @@
    logic sel32_n;
    logic en64;
    logic en32;
@@ -39,6 +39,7 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
 +  logic wait32_n;
 +  logic done64;
 +  logic done32;
++  logic resetting;
  
 -  // Ask for a clock only once the other one is off (break before make)
 +  // Ask for a clock only once the other one is off and no longer requested (break before make). A request
@@ -74,7 +75,7 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
  
    // Change each enable at a falling edge, while its clock is low; the inverted request and QN give the enable
    INVx1_ASAP7_75t_R u_clk64_inv (.A(clk64), .Y(clk64_n));
-@@ -43,8 +76,16 @@
+@@ -43,8 +77,18 @@
    NAND2xp5_ASAP7_75t_R u_gate32 (.A(clk32), .B(en32), .Y(gate32_n));
    NAND2xp5_ASAP7_75t_R u_out_nand (.A(gate64_n), .B(gate32_n), .Y(clk_out));
  
@@ -88,8 +89,10 @@ diff -ru a/rtl/fcp_clk_rate_mux.sv b/rtl/fcp_clk_rate_mux.sv
 +  NOR4xp25_ASAP7_75t_R u_busy_done64 (.A(sel32), .B(en32), .C(taken64_n), .D(wait64_n), .Y(done64));
 +  NOR4xp25_ASAP7_75t_R u_busy_done32 (.A(sel32_n), .B(en64), .C(taken32_n), .D(wait32_n), .Y(done32));
 +
-+  // Busy from the pin change until the switch is done
-+  NOR2x1_ASAP7_75t_R u_busy (.A(done64), .B(done32), .Y(busy));
++  // Busy from the pin change until the switch is done, and 0 while the mux is held at lnk64_clk by the
++  // power-on reset, whose registers and twins come up in any state; a select taken at the release raises it
++  INVx1_ASAP7_75t_R u_busy_reset (.A(rst_n), .Y(resetting));
++  NOR3xp33_ASAP7_75t_R u_busy (.A(done64), .B(done32), .C(resetting), .Y(busy));
  
    assign rate32 = en32;
  
