@@ -408,7 +408,9 @@ No phase of the link clock at the block's link root is shorter than 1.17 ns duri
 progress when the rate changes is ended with EOFa; no other frame is lost. If ``lnk_rate_sel`` returns to its
 old value before the switch is done, ``lnk_rate_busy`` stays 1 until the link clock runs again from the selected
 source and the link domain has settled, and falls once. A frame in progress is then ended with EOFa if the link
-domain saw the other rate, and the link root may miss a few cycles.
+domain saw the other rate, and the link root may miss a few cycles. While ``rst_core_n`` and ``rst_lnk_n`` are
+both low the link clock runs from ``lnk64_clk`` and ``lnk_rate_busy`` is 0. A select of 32GFC is taken when they
+are released, and ``lnk_rate_busy`` is 1 from then until the switch is done.
 
 Test
 ----

@@ -39,7 +39,8 @@ is a NOR of two AND terms of six inputs, which disagree on five of them, so it m
 input. It rises as soon as the pin changes and falls once the switch is done, also when the pin changes back
 before the switch is done. A twin and its request register sample the same input at the same edge, so they
 disagree only when the select changes within a register's resolution window of that edge. A frame that the port
-starts after the fall is never taken for the frame in flight.
+starts after the fall is never taken for the frame in flight. While both reset pins are low the mux runs on
+``lnk64_clk`` whatever the select and busy is 0; a select of 32GFC is taken at the release and raises busy then.
 
 The 1,200 MHz grade
 ~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ release21-views:
 # The project's checks on each final layout. The 1,062.5 MHz grade holds its core tree to half of its own
 # 28.23 ps setup uncertainty. The rate mux's busy logic, request twins and dwell registers are new beside release
 # 1.2's link stage, off the path to the link root.
-RELEASE_STAGE_NEW := $(addprefix u_rate_mux.,u_busy u_busy_wait64 u_busy_wait32 u_busy_done64 u_busy_done32 \
+RELEASE_STAGE_NEW := $(addprefix u_rate_mux.,u_busy u_busy_reset u_busy_wait64 u_busy_wait32 u_busy_done64 u_busy_done32 \
   u_clear64 u_clear32 u_dwell64 u_dwell32 u_keep64 u_keep32 u_hold64 u_hold32 u_taken64 u_taken32)
 RELEASE14_CHECKS = CHECKS_1200_FIGURES=$(RELEASE14_BUILD)/checks CHECKS_1200_WORK=build/checks/release14 \
   CLOCKS_1200_REPORT=$(RELEASE14_BUILD)/6_2_eco.txt CLOCKS_1200_DUTY=$(RELEASE14_BUILD)/checks/duty_cycle.txt \
