@@ -78,3 +78,8 @@ eco2_route_trial7,2026-12-21,6_4_eco2,14.9,,-2.7,,0,,"ECO 2 nearest leaf of the 
 eco2_route_adopted,2026-12-21,6_4_eco2,19.4,0,5.0,,0,,"35ed3c3: ECO 2 with sibling leaves at 0.8 fF a sink or more: 30 leaves, none past 38.81 fF routed, no new leaf buffer, skew 25.6 ps, bank inputs +95.2 ps, xbar_ready +38.9 ps, 3863 cells added, 1908 removed, no kept cell moved or resized (eco2_layout.rst)"
 release13_signoff,2026-12-21,6_4_eco2,33.0,0,4.4,,0,,"35ed3c3 clean clone: make -j2 signoff --record 131 min, exit 1; SIGNOFF PASS fcp1200 (29 checks), SIGNOFF FAIL fcp_eco2 (28 passed, equiv failed on 1347 decoder registers against the ECO's synthesized netlist); every project check of both passed (release.rst, signoff_eco2.rst)"
 ci_release13,2026-12-21,3_3_place_global,,,,,,,"35ed3c3: .ci/run in a clean clone with an empty HOME, beside the release run's layouts: exit 0, 22 min 32 s (release.rst)"
+release14_trial_sources13,2026-12-22,6_2_eco,50.5,0,1.9,,0,,"release 1.3's sources through the 1,200 MHz grade's stages at 941.18 ps (build/trial14): 45651 cells at placement, core insertion 356.0 ps; the grade's flow closes the base grade (release14_layout.rst)"
+release14_trial_link_path,2026-12-22,3_5_place_detail,0.0,0,,,,,"link path patch alone: 52766 cells at placement, no setup miss at the placement estimate; the paired frame FIFO adds about 1200 flops (release14_layout.rst)"
+release14_first,2026-12-22,6_2_eco,46.0,0,4.2,,0,,"first layout of all repairs (busy as twins and dwell, before the interlock): met in every scene, but the link stage had swapped the busy NOR back to release 1.2's XOR, which inverts lnk_rate_busy (review K1); dropped"
+release21_first,2026-12-22,6_2_eco,24.9,0,2.1,,0,,"the same at 833.33 ps: met in every scene, the same busy swap; dropped"
+release_runs_final,2026-12-22,,,,,,,,"make release-runs on the adopted patches: 35 outcomes as expected, the repairs' runs failing on release 1.3's RTL and passing on 1.4's and 2.1's (repairs.rst)"
