@@ -167,15 +167,3 @@ check-flow-spares-fails:
 .PHONY: check-views-1200
 check-views-1200:
 	$(GRADE_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp1200
-
-# Both grades side by side, from their sign-off reports, final DEFs and check figures, after make signoff.
-# GRADE_TABLE_RUN names the runs in the table's heading.
-GRADE_TABLE_RUN ?= Figures from the sign-off runs in build/signoff/fcp_eco2 and build/signoff/fcp1200.
-.PHONY: grade-table
-grade-table:
-	python3 scripts/grade_table.py \
-	  --base-report build/signoff/fcp_eco2/report.json --base-def build/fcp_eco2/6_4_eco2.def \
-	  --base-clocks build/fcp_eco2/checks/clocks.txt \
-	  --grade-report build/signoff/fcp1200/report.json --grade-def $(GRADE_BUILD)/6_2_eco.def \
-	  --grade-clocks $(GRADE_BUILD)/checks/clocks.txt --grade-spares $(GRADE_BUILD)/checks/spares.txt \
-	  --run "$(GRADE_TABLE_RUN)" --out runs/grades.rst

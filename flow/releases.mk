@@ -6,11 +6,15 @@ RELEASE_PATCHES := $(ECO2_PATCHES) eco/eco3_link_rtl.patch eco/eco3_rate_rtl.pat
   eco/eco3_tb.patch eco/eco3_link_unit.patch eco/eco3_rate_unit.patch eco/eco3_output_unit.patch
 
 # Each grade runs the 1,200 MHz grade's stages (release 1.2's floorplan, pins, power grid and link stage, with
-# its own placement, clock trees, spares, routing and repair) with its build folder, constraints and clock
+# its own placement, clock trees, spares, routing and repair) with its build folder, constraints and clock.
+# Release 1.4 reads the base grade's constraints, with its own two functional modes in constraints/release14.
 RELEASE14_BUILD := build/fcp_release14
 RELEASE21_BUILD := build/fcp1200_release21
+RELEASE14_SDC := constraints/release14/func32.sdc constraints/release14/func64.sdc constraints/capture.sdc \
+  constraints/fcp_clocks.sdc constraints/fcp_crossings.sdc constraints/shift.sdc constraints/fcp_ports.sdc
 RELEASE14_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE14_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
-  GRADE_CONSTRAINTS=constraints GRADE_CORE_CLOCK=core_clk=0.94118 GRADE_PICTURE=doc/layout_release14.png
+  GRADE_CONSTRAINTS=constraints/release14 GRADE_SDC="$(RELEASE14_SDC)" GRADE_CORE_CLOCK=core_clk=0.94118 \
+  GRADE_PICTURE=doc/layout_release14.png
 RELEASE21_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE21_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
   GRADE_CONSTRAINTS=constraints/fcp1200 GRADE_CORE_CLOCK=core_clk=0.83333 GRADE_PICTURE=doc/layout_release21.png
 
@@ -103,3 +107,15 @@ check-views:
 
 check-views-fails:
 	$(RELEASE14_MAKE) check-views-fails-build
+
+# Both grades side by side, from their sign-off reports, final DEFs and check figures, after make signoff.
+# GRADE_TABLE_RUN names the runs in the table's heading.
+GRADE_TABLE_RUN ?= Figures from the sign-off runs in build/signoff/fcp_release14 and build/signoff/fcp1200_release21.
+.PHONY: grade-table
+grade-table:
+	python3 scripts/grade_table.py \
+	  --base-report build/signoff/fcp_release14/report.json --base-def $(RELEASE14_BUILD)/6_2_eco.def \
+	  --base-clocks $(RELEASE14_BUILD)/checks/clocks.txt --base-spares $(RELEASE14_BUILD)/checks/spares.txt \
+	  --grade-report build/signoff/fcp1200_release21/report.json --grade-def $(RELEASE21_BUILD)/6_2_eco.def \
+	  --grade-clocks $(RELEASE21_BUILD)/checks/clocks.txt --grade-spares $(RELEASE21_BUILD)/checks/spares.txt \
+	  --run "$(GRADE_TABLE_RUN)" --out runs/grades.rst

@@ -189,6 +189,8 @@ def main():
         parser.add_argument(f"--{prefix}-clocks", required=True)
         parser.add_argument(f"--{prefix}-spares")
     parser.add_argument("--run", required=True, help="the runs that made the reports, named in the table's heading")
+    parser.add_argument("--base-release", default="1.4", help="release of the 1,062.5 MHz grade")
+    parser.add_argument("--grade-release", default="2.1", help="release of the 1,200 MHz grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -204,7 +206,8 @@ def main():
                   ".. final DEFs and check figures; do not edit.\n\n")
         out.write("Speed grades side by side\n=========================\n\n")
         out.write(f"{args.run}\n\n")
-        out.write(table(rows, ("Figure", "1,062.5 MHz (release 1.3)", "1,200 MHz (release 2.0)")) + "\n")
+        out.write(table(rows, ("Figure", f"1,062.5 MHz (release {args.base_release})",
+                               f"1,200 MHz (release {args.grade_release})")) + "\n")
     say(f"{len(rows)} rows written to {args.out}")
     say("PASS")
     return 0

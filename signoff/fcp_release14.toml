@@ -38,11 +38,11 @@ plusargs = ["+test=adjacent_bb_scs +core_ps=1250", "+test=adjacent_link_reset +c
 
 [[mode]]
 name = "func64"
-sdc = ["constraints/func64.sdc"]
+sdc = ["constraints/release14/func64.sdc"]
 
 [[mode]]
 name = "func32"
-sdc = ["constraints/func32.sdc"]
+sdc = ["constraints/release14/func32.sdc"]
 
 [[mode]]
 name = "shift"

@@ -2,7 +2,9 @@
 
 set ::fcp_mode func64
 set ::fcp_link_clock lnk64_clk
-set ::fcp_crossing_clocks {core_clk lnk64_clk mgmt_clk}
+# Bound the paths between the two link clocks as crossings, since each link clock's request twin gates the
+# other clock's request in the rate mux
+set ::fcp_crossing_clocks {core_clk lnk64_clk lnk32_clk mgmt_clk}
 
 source constraints/fcp1200/fcp_clocks.sdc
 
