@@ -28,9 +28,10 @@ unit-eco1: eco-source
 	bash $(ECO_SOURCE)/tests/unit/control/run.sh
 
 # Synthesize the patched RTL as the frozen release's synthesis built the parts that the patch leaves alike,
-# patch the frozen final database and lay the patch out
+# patch the frozen final database and lay the patch out. The four steps run one after the other, since each
+# reads the one before and make -j would start them together.
 eco1: eco eco-source
-	$(ECO_MAKE) eco1-reference eco1-synth eco1-patch eco1-layout
+	$(ECO_MAKE) -j1 eco1-reference eco1-synth eco1-patch eco1-layout
 
 # Synthesize the frozen RTL again with the ECO's script, which must give the frozen netlist byte for byte and
 # writes the record of how each operator was built

@@ -26,7 +26,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) FINAL=$(ECO2_FINAL)
 
 .PHONY: eco2 eco2-synth eco2-patch eco2-place eco2-layout
 eco2: eco1 eco2-source
-	$(ECO2_MAKE) eco2-synth eco2-patch eco2-layout
+	$(ECO2_MAKE) -j1 eco2-synth eco2-patch eco2-layout
 
 eco2-synth:
 	$(call stage,eco2_synth,$(ECO2_RTL) tools/synth_eco.tcl tools/tools.mk $(CONSTRAINTS) \
