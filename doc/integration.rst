@@ -69,18 +69,33 @@ wider budget.
 
 You can plan your tree on 350 ps and 420 ps. The block holds its core mean at SS to within 14.1 ps of the plan
 in release 1.4 and 12.5 ps in release 2.1, half of the core clock's setup uncertainty, and leaves you the other
-half for your own tree and for jitter (*Physical design*, Insertion tolerance). The link mean may be up to 35.3 ps late
+half for your own tree and for jitter. Release 2.1's final layout misses its tolerance, with a core mean of 369.5
+ps at SS (the table below), so balance your tree to its measured arrivals (*Physical design*, Insertion tolerance). The link mean may be up to 35.3 ps late
 and no more than 8 ps early in both releases, because the PCS has no minimum delay outside. Balance your final
 tree to the mean arrivals that the release's sign-off run measures on the sign-off command's own extraction, which
 are given in ``runs/signoff_release14.rst`` and ``runs/signoff_release21.rst``. The block's port budgets are
 signed off against those arrivals.
 
-The flow's mean insertion delay and skew over the flip-flops of each domain, in every mode at SS and FF, are
-written to ``6_2_eco.txt`` in ``build/fcp_release14`` and ``build/fcp1200_release21`` when the final layout is
-made, together with the arrival at the seven SRAM clock pins (an estimate). In shift and capture every domain is
-clocked by ``scan_clk``, and delay cells ahead of the scan clock inputs of the core and mgmt test muxes bring those
-trees close to the link tree's arrival, so that paths between the trees need few hold buffers. The SRAM clock pins
-are deliberately clocked ahead of the core registers to save hold buffers on their inputs.
+The table gives the mean insertion delay and the skew over the flip-flops of each domain at SS, measured by the
+flow on each final layout (``6_2_eco.txt`` in ``build/fcp_release14`` and ``build/fcp1200_release21``). The core
+and mgmt figures of func32 are those of func64, and capture has the figures of shift. In shift and capture every
+domain is clocked by ``scan_clk``, and delay cells ahead of the scan clock inputs of the core and mgmt test muxes
+bring those trees close to the link tree's arrival, so that paths between the trees need few hold buffers. The
+SRAM row is the arrival at the seven SRAM clock pins, which are deliberately clocked ahead of the core registers
+to save hold buffers on their inputs.
+
+======== ============================ =========== ============== ============== ============== ==============
+Mode     Domain                       Plan at SS  1.4 mean (ps)  1.4 skew (ps)  2.1 mean (ps)  2.1 skew (ps)
+======== ============================ =========== ============== ============== ============== ==============
+func64   core                         350 ps      361.2          16.2           369.5          13.2
+func64   link (``lnk64_clk``)         420 ps      424.2          17.2           429.3          11.5
+func64   mgmt                         none        132.9          0.7            132.3          1.0
+func32   link (``lnk32_clk``)         420 ps      423.7          17.2           428.8          11.5
+shift    core                         none        481.7          16.2           485.3          13.2
+shift    link                         none        488.1          17.2           492.1          11.5
+shift    mgmt                         none        509.9          0.7            503.9          1.0
+func64   SRAM clock pins (estimate)   none        268.0 to 299.0                284.0 to 313.3
+======== ============================ =========== ============== ============== ============== ==============
 
 Link clocks and rate switch
 ---------------------------
@@ -324,8 +339,7 @@ they are in the netlist, the DEF and the GDS like every other cell. The spare fl
 low, so your timer lists them as unclocked register pins, and nothing else of the block should appear in that
 list. The block's own stage check passes a layout whose only unclocked pins are those.
 
-The count of each release's spare cells and spare flip-flops is written by ``make check-spares`` to
-``checks/spares.txt`` in its build folder.
+Release 1.4 has 924 spare cells in 88 groups, 132 of them flip-flops, and release 2.1 has 989 in 94 groups, 139 of them flip-flops (the final DEF, ``6_2_eco.def``, of each build folder).
 
 Estimates
 ---------

@@ -329,7 +329,9 @@ The SRAMs' read access is 218 ps in their view, 239.8 ps with the derate. What i
 through the 2:1 pair select and the channel's wires to the pair register, and the SRAM clock adds its lead over
 the registers. The same lead is lost on the paths into the SRAMs, so the address, enables and write data have the
 period less the uncertainty, the SRAMs' 50 ps setup time and the lead. The clock tree stage aims the SRAM clock
-pins 70 ps ahead of the core mean. The leads that each final layout gives are written to ``6_2_eco.txt`` in its build folder.
+pins 70 ps ahead of the core mean. On the final layouts at SS they lead the core mean by 62 to 93 ps in release
+1.4 and by 56 to 86 ps in release 2.1 (``6_2_eco.txt``), which leaves the bank inputs 770 to 801 ps and
+672 to 702 ps.
 
 The macro powers for the static IR drop scale with the core clock, by 1,200 / 1,062.5 = 1.129, and are rounded
 up. The drop stays limited to 3% per rail.
@@ -385,8 +387,16 @@ both distances against their limits. ``make check-spares-fails`` takes out of on
 group nearest to the cone register that is furthest from one, and out of another the group nearest to the
 furthest logic cell, and passes only when both copies are refused.
 
-``make check-spares`` writes the groups, the cells, their share and both largest distances of each release to
-``checks/spares.txt`` in its build folder.
+=================================== ================ ================
+Final DEF (``6_2_eco.def``)         Release 1.4      Release 2.1
+=================================== ================ ================
+Standard cells (no taps, fill)      56,105           56,111
+of them SLVT                        869 (1.55%)      2,916 (5.20%)
+Spare cells                         924 (1.65%)      989 (1.76%)
+Groups, of them fast                88, 44           94, 49
+Largest distance, logic cell        23.92 um         22.11 um
+Largest distance, cone register     8.61 um          8.61 um
+=================================== ================ ================
 
 Make targets
 ~~~~~~~~~~~~
