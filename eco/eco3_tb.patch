@@ -602,6 +602,32 @@ diff -ruN a/tb/fcp_tb.sv b/tb/fcp_tb.sv
        fail($sformatf("unknown test %s", test));
        finish_run();
      end
+diff -ruN a/tb/fcp_tb_checkers.sv b/tb/fcp_tb_checkers.sv
+--- a/tb/fcp_tb_checkers.sv
++++ b/tb/fcp_tb_checkers.sv
+@@ -85,16 +85,19 @@
+     select_pending = 1'b1;
+   end
+ 
++  // Judge a rise 1 ps later, because a busy that follows the select through gates without delay can rise in the
++  // time step of the select's change before the block above has seen the change
+   always @(posedge lnk_rate_busy) begin
+     busy_rise_time = $realtime;
++    #0.001;
+     if (!rate_checks_on || !rst_lnk_n || link_released_cycles < 32) begin
+       select_pending = 1'b0;
+     end else begin
+       busy_pulses++;
+       if (!select_pending) fail("lnk_rate_busy rose without a change of lnk_rate_sel");
+-      else if ($realtime - select_time > max_busy_rise_ns) max_busy_rise_ns = $realtime - select_time;
+-      if (select_pending && $realtime - select_time > select_old_period + 0.2) begin
+-        fail($sformatf("lnk_rate_busy rose %0.3f ns after the change of lnk_rate_sel", $realtime - select_time));
++      else if (busy_rise_time - select_time > max_busy_rise_ns) max_busy_rise_ns = busy_rise_time - select_time;
++      if (select_pending && busy_rise_time - select_time > select_old_period + 0.2) begin
++        fail($sformatf("lnk_rate_busy rose %0.3f ns after the change of lnk_rate_sel", busy_rise_time - select_time));
+       end
+     end
+   end
 diff -ruN a/tb/fcp_tb_partner.sv b/tb/fcp_tb_partner.sv
 --- a/tb/fcp_tb_partner.sv
 +++ b/tb/fcp_tb_partner.sv

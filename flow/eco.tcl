@@ -151,11 +151,16 @@ foreach pattern $kept_cells {
 }
 report_stage $build_dir/6_2_eco_before.txt
 
-# Leave the layout as it is when every scene meets setup and hold
+# Leave the layout as it is when every scene meets setup, and hold by the floor that the build asks for (ps),
+# since the sign-off command's extraction can read a hold path a few picoseconds worse than the flow's
+set hold_floor [expr {[info exists ::env(FCP_ECO_HOLD_FLOOR)] ? $::env(FCP_ECO_HOLD_FLOOR) : 0.0}]
 set failing {}
 foreach line [split [exec cat $build_dir/6_2_eco_before.txt] "\n"] {
   lassign $line key value
-  if {[regexp {^(setup|hold)_.*_wns_ps$} $key] && $value < 0.0} {
+  if {[regexp {^setup_.*_wns_ps$} $key] && $value < 0.0} {
+    lappend failing $key
+  }
+  if {[regexp {^hold_.*_wns_ps$} $key] && $value < $hold_floor} {
     lappend failing $key
   }
 }
@@ -179,7 +184,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
-repair_timing -hold -hold_margin 5 -hold_missed_only
+if {$hold_floor > 0.0} {
+  repair_timing -hold -hold_margin [expr {$hold_floor + 5.0}]
+} else {
+  repair_timing -hold -hold_margin 5 -hold_missed_only
+}
 set locked {}
 foreach name $fixed {
   set inst [$block findInst $name]

@@ -9,14 +9,19 @@ RELEASE_PATCHES := $(ECO2_PATCHES) eco/eco3_link_rtl.patch eco/eco3_rate_rtl.pat
 # its own placement, clock trees, spares, routing and repair) with its build folder, constraints and clock.
 # Release 1.4 reads the base grade's constraints, with its own two functional modes in constraints/release14.
 RELEASE14_BUILD := build/fcp_release14
+
+# The timing ECO repairs hold paths under 10 ps on the flow's extraction, since the sign-off command's read the
+# first layouts' shift hold of the register port's acknowledge synchronizer 8.1 ps worse
+RELEASE_HOLD_FLOOR := 10
 RELEASE21_BUILD := build/fcp1200_release21
 RELEASE14_SDC := constraints/release14/func32.sdc constraints/release14/func64.sdc constraints/capture.sdc \
   constraints/fcp_clocks.sdc constraints/fcp_crossings.sdc constraints/shift.sdc constraints/fcp_ports.sdc
 RELEASE14_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE14_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
   GRADE_CONSTRAINTS=constraints/release14 GRADE_SDC="$(RELEASE14_SDC)" GRADE_CORE_CLOCK=core_clk=0.94118 \
-  GRADE_PICTURE=doc/layout_release14.png
+  GRADE_PICTURE=doc/layout_release14.png ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR)
 RELEASE21_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE21_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
-  GRADE_CONSTRAINTS=constraints/fcp1200 GRADE_CORE_CLOCK=core_clk=0.83333 GRADE_PICTURE=doc/layout_release21.png
+  GRADE_CONSTRAINTS=constraints/fcp1200 GRADE_CORE_CLOCK=core_clk=0.83333 GRADE_PICTURE=doc/layout_release21.png \
+  ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR)
 
 .PHONY: release14-source release14-place release14-layout release14-views release21-source release21-place \
         release21-layout release21-views
