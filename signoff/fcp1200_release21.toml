@@ -21,7 +21,8 @@ keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
 # The ECOs' runs: ECO 1's frame FIFO entries in adjacent core cycles and grant race, ECO 2's backlog release and
-# ENABLE at the free list's load, and the repairs' runs of the link path, the rate mux and the crossbar output
+# ENABLE at the free list's load, and the repairs' runs of the link path, the rate mux and the crossbar output.
+# ECO 2's traffic sweep is left out: at 833.33 ps it cannot aim at its cycle (scripts/eco_runs.py).
 [[extra_bench]]
 top = "fcp_tb"
 files = ["$build/src/tb/fcp_tb_pkg.sv", "$build/src/tb/fcp_tb_scoreboard.sv",
@@ -32,7 +33,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=adjacent_bb_scs +core_ps=1250", "+test=adjacent_link_reset +core_ps=1250",
             "+test=adjacent_first_beats +core_ps=2500", "+test=grant_race",
             "+test=backlog_release +release_ps=6250", "+test=backlog_release +release_ps=9000",
-            "+test=enable_at_load", "+test=enable_in_traffic",
+            "+test=enable_at_load",
             "+test=dense_markers", "+test=dense_frames", "+test=dense_cuts", "+test=rate_reverse",
             "+test=short_frames", "+test=unit_backlog", "+test=cut_latency"]
 
