@@ -164,6 +164,9 @@ check-flow-spares-fails:
 	fi
 
 # The grade's hand-off views beside release 1.2's, and their read-back
-.PHONY: check-views-1200
+.PHONY: check-views-1200 check-views-fails-1200
 check-views-1200:
-	$(GRADE_MAKE) check-views-build VIEW_CHECKS=build/checks/views_fcp1200
+	$(GRADE_MAKE) check-views-build VIEW_CHECKS=build/checks/views_$(notdir $(GRADE_BUILD))
+
+check-views-fails-1200:
+	$(GRADE_MAKE) check-views-fails-build

@@ -104,14 +104,14 @@ release21-ci:
 views: release14-views release21-views views-1.2
 
 check-views:
-	$(RELEASE14_MAKE) check-views-build VIEW_CHECKS=build/checks/views_release14
-	$(RELEASE21_MAKE) check-views-build VIEW_CHECKS=build/checks/views_release21
+	$(RELEASE14_MAKE) check-views-1200
+	$(RELEASE21_MAKE) check-views-1200
 	cmp $(RELEASE14_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
 	cmp $(RELEASE21_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
 	@echo "check-views: releases 1.2, 1.4 and 2.1 have the same abstract"
 
 check-views-fails:
-	$(RELEASE14_MAKE) check-views-fails-build
+	$(RELEASE14_MAKE) check-views-fails-1200
 
 # Both grades side by side, from their sign-off reports, final DEFs and check figures, after make signoff.
 # GRADE_TABLE_RUN names the runs in the table's heading.

@@ -1,6 +1,37 @@
 Release runs
 ============
 
+Releases 1.4 and 2.1
+--------------------
+
+The release runs of releases 1.4 and 2.1 were made at ``bfcde94`` in a clean clone with a link to the locked files
+beside it, so that the lock was compared. Its build folder was seeded with the frozen chain's folders
+(``build/fcp``, ``build/fcp_eco1``) of the working build of this session, which the same committed scripts had
+made; make re-ran each stage whose inputs' content had changed (the frozen chain's timing ECO stage, whose script
+gained the hold floor, and whose output was unchanged, so ECO 1's stages were skipped) and built both grades from
+their sources. ``make eco1`` ran first in the same clone, then ``make -j2 signoff SIGNOFF_ARGS=--record``, from
+10:12 to 11:43. Both layouts' timing ECO stages repaired hold below 10 ps (about 4,700 hold buffers each).
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_release14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fcp1200_release21 (not signed off): 27 passed; failed: coverage, mutants; not applicable:
+   antenna, rebuilt, levels, faults, record
+
+Release 2.1 failed coverage and mutants on ECO 2's ``enable_in_traffic`` in its extra bench, which cannot aim at
+833.33 ps. With it left out (``9c4d3d9``), ``signoff run signoff/fcp1200_release21.toml --only coverage,mutants``
+on the same layout passed both (``runs/signoff_release21.rst``). The run wrote 44 figures of the two
+configurations into ``runs/signoff.csv``. The project's checks after each sign-off failed scan capture on both,
+and on release 2.1 the core insertion delay and the link stage (``tb/pending``); on release 1.4 the other checks
+passed (the four that make skipped after the capture miss were run with ``make -k checks-release14``).
+``signoff run --release`` was not run.
+
+Two earlier release runs stopped: at ``d861f4b`` release 1.4 failed global route on the link clock crossing of the
+rate mux's twins (fixed in ``29bd14e``), and at ``29bd14e`` both layouts and views were built but the frozen chain
+stopped because make -j2 started two ECO steps together (fixed in ``a9e252c``); its release 2.1 sign-off failed
+hold by 6.05 ps in shift and capture and coverage on a race of the bench's rise checker (both fixed in
+``bfcde94``).
+
 Release 1.3
 -----------
 

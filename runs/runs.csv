@@ -83,3 +83,7 @@ release14_trial_link_path,2026-12-22,3_5_place_detail,0.0,0,,,,,"link path patch
 release14_first,2026-12-22,6_2_eco,46.0,0,4.2,,0,,"first layout of all repairs (busy as twins and dwell, before the interlock): met in every scene, but the link stage had swapped the busy NOR back to release 1.2's XOR, which inverts lnk_rate_busy (review K1); dropped"
 release21_first,2026-12-22,6_2_eco,24.9,0,2.1,,0,,"the same at 833.33 ps: met in every scene, the same busy swap; dropped"
 release_runs_final,2026-12-22,,,,,,,,"make release-runs on the adopted patches: 35 outcomes as expected, the repairs' runs failing on release 1.3's RTL and passing on 1.4's and 2.1's (repairs.rst)"
+release_run_d861f4b,2026-12-22,5_1_grt,-190.6,-365.8,,,,,"d861f4b clean clone: release 1.4 stopped at global route, u_rate_mux.u_taken32 to u_req64 timed as a synchronous lnk32 to lnk64 path in func64 (release14_layout.rst)"
+release_run_29bd14e,2026-12-22,6_2_eco,37.1,0,4.2,,0,,"29bd14e clean clone: both layouts and views built, frozen chain stopped on two ECO steps started together; release 2.1 sign-off hold -6.05 ps in shift and capture, coverage race in rate_switch"
+release14_signoff,2026-12-22,6_2_eco,43.9,0,16.1,,0,,"bfcde94: SIGNOFF PASS fcp_release14 (29 checks, record written); 60829 cells placed; 62.5 mW; IR 2.30%; check_capture fails (signoff_release14.rst)"
+release21_signoff,2026-12-22,6_2_eco,31.2,0,10.8,,0,,"bfcde94: SIGNOFF FAIL fcp1200_release21 on coverage and mutants alone (enable_in_traffic cannot aim at 833.33 ps); both pass in their own run after 9c4d3d9; core insertion 369.5 ps miss (signoff_release21.rst)"
