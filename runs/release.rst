@@ -24,7 +24,8 @@ on the same layout passed both (``runs/signoff_release21.rst``). The run wrote 4
 configurations into ``runs/signoff.csv``. The project's checks after each sign-off failed scan capture on both,
 and on release 2.1 the core insertion delay and the link stage (``tb/pending``); on release 1.4 the other checks
 passed (the four that make skipped after the capture miss were run with ``make -k checks-release14``).
-``signoff run --release`` was not run.
+``signoff run --release`` was not run. After the release run, ``make check-views`` at ``8699469`` in the same clone
+read both grades' views back and found the LEF abstracts of releases 1.2, 1.4 and 2.1 the same file.
 
 Two earlier release runs stopped: at ``d861f4b`` release 1.4 failed global route on the link clock crossing of the
 rate mux's twins (fixed in ``29bd14e``), and at ``29bd14e`` both layouts and views were built but the frozen chain
