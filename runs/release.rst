@@ -27,6 +27,9 @@ passed (the four that make skipped after the capture miss were run with ``make -
 ``signoff run --release`` was not run. After the release run, ``make check-views`` at ``8699469`` in the same clone
 read both grades' views back and found the LEF abstracts of releases 1.2, 1.4 and 2.1 the same file.
 
+CI (``.ci/run`` with an empty ``HOME``) failed at ``c1f6a32`` on the coverage check's rise race that ``bfcde94``
+fixed, and passed at ``9c4d3d9`` in another clean clone (exit 0, 11 min 19 s), beside the release run's checks.
+
 Two earlier release runs stopped: at ``d861f4b`` release 1.4 failed global route on the link clock crossing of the
 rate mux's twins (fixed in ``29bd14e``), and at ``29bd14e`` both layouts and views were built but the frozen chain
 stopped because make -j2 started two ECO steps together (fixed in ``a9e252c``); its release 2.1 sign-off failed

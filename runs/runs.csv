@@ -87,3 +87,5 @@ release_run_d861f4b,2026-12-22,5_1_grt,-190.6,-365.8,,,,,"d861f4b clean clone: r
 release_run_29bd14e,2026-12-22,6_2_eco,37.1,0,4.2,,0,,"29bd14e clean clone: both layouts and views built, frozen chain stopped on two ECO steps started together; release 2.1 sign-off hold -6.05 ps in shift and capture, coverage race in rate_switch"
 release14_signoff,2026-12-22,6_2_eco,43.9,0,16.1,,0,,"bfcde94: SIGNOFF PASS fcp_release14 (29 checks, record written); 60829 cells placed; 62.5 mW; IR 2.30%; check_capture fails (signoff_release14.rst)"
 release21_signoff,2026-12-22,6_2_eco,31.2,0,10.8,,0,,"bfcde94: SIGNOFF FAIL fcp1200_release21 on coverage and mutants alone (enable_in_traffic cannot aim at 833.33 ps); both pass in their own run after 9c4d3d9; core insertion 369.5 ps miss (signoff_release21.rst)"
+ci_c1f6a32,2026-12-22,,,,,,,,"c1f6a32: .ci/run in a clean clone with an empty HOME failed on coverage (rate_switch rise race of the bench checker, fixed in bfcde94)"
+ci_9c4d3d9,2026-12-22,3_3_place_global,,,,,,,"9c4d3d9: .ci/run in a clean clone with an empty HOME: exit 0, 11 min 19 s (release.rst)"
