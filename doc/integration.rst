@@ -310,9 +310,11 @@ release their domains four ``scan_clk`` edges after that clock starts, so let at
 the first capture.
 
 The capture check (``make check-capture``, part of each release's checks) simulates capture cycles on the final
-netlist without delays and compares every flip-flop on the chains with the synthesized netlist before scan. The
-flip-flops that take an SRAM's read data are not compared there, because the macros hold no known data in that
-run.
+netlist without delays and compares every flip-flop on the chains with the synthesized netlist before scan. It
+starts with the power-on reset of steps 1 to 3 in Resets, because the rate mux's twin and dwell registers have no
+reset and the simulator would keep them unknown from an unknown start. The flip-flops that take an SRAM's read
+data are not compared, because the macros hold no known data in that run. The check counts them in every pattern
+and fails on any flip-flop that the reference leaves unknown with the read data all 0 or all 1.
 
 Spare cells
 -----------

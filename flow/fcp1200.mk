@@ -108,6 +108,11 @@ checks-fcp1200:
 	  --check || status=1; \
 	exit $$status
 
+# The capture check's bad inputs, made from the grade's final and synthesized netlists
+.PHONY: check-capture-fails-1200
+check-capture-fails-1200:
+	$(MAKE) --no-print-directory check-capture-fails $(GRADE_CHECKS)
+
 # The grade's sign-off: its layout, views and picture, the sign-off command on fcp1200.toml, then its checks.
 # The checks run even when sign-off fails, and the target fails when either does.
 .PHONY: signoff-1200

@@ -74,6 +74,14 @@ checks-release14:
 checks-release21:
 	$(RELEASE21_MAKE) checks-fcp1200 $(RELEASE21_CHECKS)
 
+# The capture check's refusals on each release's own netlists
+.PHONY: check-capture-fails-release14 check-capture-fails-release21
+check-capture-fails-release14:
+	$(RELEASE14_MAKE) check-capture-fails-1200
+
+check-capture-fails-release21:
+	$(RELEASE21_MAKE) check-capture-fails-1200
+
 # Each grade's sign-off: its layout, views and picture, the sign-off command on its configuration, then its
 # checks, which run even when sign-off fails. Release 1.2's final DEF is the abstract that both keep.
 signoff-1.4: release14-views eco1

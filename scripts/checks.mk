@@ -21,7 +21,7 @@ CLOCKS_SIGNOFF ?= build/signoff/fcp/report.json
 CHECKS_DESIGN ?= design.json
 
 .PHONY: checks check-scan check-capture check-xprop check-slvt check-chains check-rate-switch check-clocks \
-        check-clocks-fails checks-selftest
+        check-clocks-fails check-capture-fails checks-selftest
 
 checks: check-scan check-capture check-xprop check-slvt check-chains check-rate-switch check-clocks
 
@@ -83,6 +83,28 @@ check-clocks-fails:
 	  --report $(CLOCKS_REPORT) --duty $(SELFTEST)/duty_cycle.txt --figures $(SELFTEST)/duty_figures.txt)
 	@echo "check-clocks-fails: every doctored copy was refused"
 
+# The capture check on a scan flop that shifts in capture instead of taking its functional input, on a rate mux
+# that cannot leave 32GFC once there (its dwell input tied high, so that keep32 follows en32) and on a reference
+# whose chain flop has an unknown D, each of which it must refuse
+check-capture-fails: SELFTEST := $(CHECKS_WORK)/capture_fails
+check-capture-fails:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(DOCTOR) netlist $(CAPTURE_NETLIST) $(SELFTEST)/capture_shift.v \
+	  --tie "u_datapath.u_packer.ev_abort\$$_SDFF_PP0_.SE=1'b1"
+	$(call expect_miss,capture,mismatches: u_datapath.u_packer.ev_abort,python3 scripts/check_capture.py \
+	  --netlist $(SELFTEST)/capture_shift.v --reference $(CAPTURE_REFERENCE) --chains $(CHECKS_CHAINS) \
+	  --figures $(SELFTEST)/capture.txt --work $(SELFTEST)/capture)
+	$(DOCTOR) netlist $(CAPTURE_NETLIST) $(SELFTEST)/capture_rate_stuck.v --tie "u_rate_mux.u_keep32.B=1'b1"
+	$(call expect_miss,capture_rate_stuck,FAIL pattern [0-9]*: [0-9]* registers off the chains not settled,python3 \
+	  scripts/check_capture.py --netlist $(SELFTEST)/capture_rate_stuck.v --reference $(CAPTURE_REFERENCE) \
+	  --chains $(CHECKS_CHAINS) --figures $(SELFTEST)/capture_rate_stuck.txt --work $(SELFTEST)/capture)
+	$(DOCTOR) netlist $(CAPTURE_REFERENCE) $(SELFTEST)/capture_reference_unknown.v \
+	  --tie "u_datapath.u_packer.ev_abort\$$_SDFF_PP0_.D=1'bx"
+	$(call expect_miss,capture_reference_unknown,stay unknown with the SRAM read data known.*u_packer.ev_abort,python3 \
+	  scripts/check_capture.py --netlist $(CAPTURE_NETLIST) --reference $(SELFTEST)/capture_reference_unknown.v \
+	  --chains $(CHECKS_CHAINS) --figures $(SELFTEST)/capture_reference_unknown.txt --work $(SELFTEST)/capture)
+	@echo "check-capture-fails: every bad input was refused"
+
 # Run a check on a bad input, which must exit 1 and print the expected miss
 # $(1) name, $(2) text that the miss prints, $(3) command
 define expect_miss
@@ -110,12 +132,8 @@ checks-selftest:
 	$(call expect_miss,scan_open,no marker at scan_out,python3 scripts/check_scan.py --netlist $(SELFTEST)/open_scan_out.v \
 	  --chains $(CHECKS_CHAINS) --figures $(SELFTEST)/scan_open.txt --work $(SELFTEST)/scan)
 
-# A scan flop that shifts in capture instead of taking its functional input
-	$(DOCTOR) netlist $(CAPTURE_NETLIST) $(SELFTEST)/capture_shift.v \
-	  --tie "u_datapath.u_packer.ev_abort\$$_SDFF_PP0_.SE=1'b1"
-	$(call expect_miss,capture,mismatches: u_datapath.u_packer.ev_abort,python3 scripts/check_capture.py \
-	  --netlist $(SELFTEST)/capture_shift.v --reference $(CAPTURE_REFERENCE) --chains $(CHECKS_CHAINS) \
-	  --figures $(SELFTEST)/capture.txt --work $(SELFTEST)/capture)
+# The capture check's own bad inputs
+	@$(MAKE) --no-print-directory check-capture-fails
 
 # A control output without its driver
 	$(DOCTOR) netlist $(SYNTH_NETLIST) $(SELFTEST)/open_reset_req.v --float lnk_reset_req

@@ -145,31 +145,34 @@ module fcp_capture_ref_tb;
     $display("progress: reference of %0d registers, %0d patterns", registers, patterns);
 
     for (int pattern = 0; pattern < patterns; pattern++) begin
-      // Load the pattern with the macros holding no data
-      apply_inputs(inputs[pattern]);
-      for (int index = 0; index < registers; index++) begin
-        fcp_capture_pkg::loaded[index] = states[pattern * registers + index];
-        fcp_capture_pkg::captured[index] = 1'bx;
-      end
-      -> fcp_capture_pkg::load;
-      clear_macros();
-      #1;
+      // Capture each pattern with the macros' read data unknown, then all 0 and all 1
+      for (int fill = 0; fill < 3; fill++) begin
+        // Load the pattern and the read data
+        apply_inputs(inputs[pattern]);
+        for (int index = 0; index < registers; index++) begin
+          fcp_capture_pkg::loaded[index] = states[pattern * registers + index];
+          fcp_capture_pkg::captured[index] = 1'bx;
+        end
+        -> fcp_capture_pkg::load;
+        set_read_data(fill == 1 ? 1'b0 : fill == 2 ? 1'b1 : 1'bx);
+        #1;
 
-      // Hold every D, then one scan_clk edge
-      -> fcp_capture_pkg::sample;
-      #1;
-      scan_clk = 1'b1;
-      #1;
-      $display("GATES %0d %b", pattern, gate_clocks);
-      -> fcp_capture_pkg::report;
-      #1;
-      line = "";
-      for (int index = 0; index < registers; index++) begin
-        line = {line, $sformatf("%b", fcp_capture_pkg::captured[index])};
+        // Hold every D, then one scan_clk edge
+        -> fcp_capture_pkg::sample;
+        #1;
+        scan_clk = 1'b1;
+        #1;
+        if (fill == 0) $display("GATES %0d %b", pattern, gate_clocks);
+        -> fcp_capture_pkg::report;
+        #1;
+        line = "";
+        for (int index = 0; index < registers; index++) begin
+          line = {line, $sformatf("%b", fcp_capture_pkg::captured[index])};
+        end
+        $display("REFERENCE %0d %0d %s", pattern, fill, line);
+        scan_clk = 1'b0;
+        #1;
       end
-      $display("REFERENCE %0d %s", pattern, line);
-      scan_clk = 1'b0;
-      #1;
     end
 
     if (fcp_capture_pkg::unnamed != 0) begin
@@ -190,6 +193,7 @@ module fcp_capture_tb;
   localparam real LNK32_NS = 4.70589;
   localparam real MGMT_NS = 8.0;
   localparam real SCAN_NS = 10.0;
+  localparam real RESET_NS = 100.0;
 
   // Ports, pattern inputs and the registers off the chains
   `include "capture_ports.svh"
@@ -252,13 +256,26 @@ module fcp_capture_tb;
     void'($value$plusargs("inputs=%s", path));
     $readmemb(path, inputs);
 
-    // Shift mode from an unknown state, resets released
-    test_mode = 1'b1;
-    scan_en = 1'b1;
+    // Bring the part up as at power-on, with the first pattern's inputs. The rate mux's twin and dwell registers
+    // have no reset and settle from the link clocks while the reset holds the mux at lnk64_clk, whereas from an
+    // unknown start the simulator keeps their loop unknown.
+    if (patterns > 0) apply_inputs(inputs[0]);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    rst_mgmt_n = 1'b0;
+    #(RESET_NS);
     rst_core_n = 1'b1;
     rst_lnk_n = 1'b1;
     rst_mgmt_n = 1'b1;
-    scan_in = '0;
+    $display("progress: resets released at %0.1f ns, link clocks running", $realtime);
+
+    // Enter shift mode while scan_clk is low
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
 
     for (int pattern = 0; pattern <= patterns; pattern++) begin
       // Unload the last capture while the next pattern goes in, with scan_en raised while scan_clk is low
