@@ -145,11 +145,13 @@ Clock trees
 The ``core_clk`` pin and the core test mux sit at the north edge, and the core registers lie mostly in the
 south half around the banks. ``flow/fcp1200/cts.tcl`` builds the trees with LVT buffers, because an RVT core
 tree came to 388 ps at SS on a trial placement, 38 ps over its plan before any root buffer
-(``runs/fcp1200_layout.rst``). The base grade's extraction put both trees 20 to 22 ps earlier than the
-placement's wire estimate on which the root buffers are added (``runs/core_insertion.rst``), so the script aims at
-370 and 440 ps on that estimate for the plans of 350 and 420 ps. A root buffer moves the mean by about 30 ps, more than twice the
-core tree's tolerance, so once the count is set the buffer next to the test mux takes whichever buffer or hold
-cell, RVT or LVT, brings the mean nearest its aim, or one more such buffer is added where that comes nearer.
+(``runs/fcp1200_layout.rst``). Extraction puts the core tree 9 to 10 ps and the link tree 12 to 16 ps earlier
+than the placement's wire estimate on which the root buffers are added (``runs/core_trim.rst``), so the script
+aims at 360 and 440 ps on that estimate for the plans of 350 and 420 ps. A root buffer moves the mean by about
+30 ps, more than twice the core tree's tolerance, so once the count is set the trim tries three changes with every
+buffer and hold cell, RVT or LVT: that cell in place of the buffer next to the test mux, one more buffer of that
+cell, or that buffer taken out and that cell in place of the one behind it. The change that brings the mean
+nearest its aim is kept.
 
 The seven SRAM clock pins hang on a trunk of their own (``sram_clock_trunk``) that takes its clock from the net
 ahead of the root buffer, so that they arrive about 70 ps before the registers and cover the SRAMs' hold time.
@@ -249,7 +251,7 @@ Global placement   ``flow/fcp1200/place_global.tcl``,              release 1.2's
                                                                    after the timing-driven pass
 Placement repair   ``flow/fcp1200/place_detail.tcl``               setup repaired with RVT and LVT, then
                                                                    with SLVT
-Clock trees        ``flow/fcp1200/cts.tcl``,                       LVT tree buffers, aims 20 ps above plan,
+Clock trees        ``flow/fcp1200/cts.tcl``,                       LVT tree buffers, aims 10 and 20 ps above plan,
                    ``spares_fill.tcl``                             root buffer trimmed by its cell, SRAM trunk
                                                                    ahead of the root buffer, spare groups for
                                                                    cells beyond reach
@@ -261,7 +263,9 @@ The outline is fixed in rows and sites in ``flow/settings.tcl``, so each netlist
 places and grid. The pins are another matter, because the pin placer follows the netlist. Before its first pass,
 global placement therefore puts every signal pin back where release 1.2 has it, on the same layer and with the
 same shape, and gives the link input stage, the rate mux and the link test mux release 1.2's cells, places and
-orientations, fixed in place. Both come from ``flow/fcp1200/release12_places.txt``, a table that
+orientations, fixed in place. The clock tree stage later adds the two buffers from the link clock pins to the
+rate mux's own flip-flops (``lnk64_clk_rate_buffer``, ``lnk32_clk_rate_buffer``) and fixes them at release 1.2's
+places too. All of these come from ``flow/fcp1200/release12_places.txt``, a table that
 ``scripts/release_places.py`` generates from release 1.2's final DEF. The checks of each release generate it
 again from that DEF and fail when the committed table differs.
 

@@ -70,7 +70,8 @@ fcp1200-layout: fcp1200-place
 	$(GRADE_MAKE) -o cts eco
 
 grade-cts:
-	$(call stage,cts,$(BUILD)/$(PLACED).odb $(BACKEND_COMMON) flow/fcp1200/cts.tcl flow/fcp1200/spares_fill.tcl \
+	$(call stage,cts,$(BUILD)/$(PLACED).odb $(BACKEND_COMMON) flow/fcp1200/cts.tcl flow/fcp1200/release12_places.txt \
+	  flow/fcp1200/spares_fill.tcl \
 	  flow/fcp1200/spare_groups.tcl,$(BUILD)/4_1_cts.odb,\
 	  $(BACKEND) flow/fcp1200/cts.tcl)
 

@@ -6,8 +6,10 @@ import fnmatch
 import re
 import sys
 
-# Cells of the link clock stage: the rate mux and the link test mux
+# Cells of the link clock stage: the rate mux and the link test mux, and the buffers from the link clock
+# pins to the rate mux's own flops, which the clock tree stage adds
 LINK_STAGE = ("u_rate_mux.*", "u_lnk_tmux.*")
+RATE_BUFFERS = ("lnk64_clk_rate_buffer", "lnk32_clk_rate_buffer")
 
 PIN = re.compile(r"^\s+- (\S+) \+ NET \S+ .*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+"
                  r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;", re.S | re.M)
@@ -37,14 +39,19 @@ def places(def_path):
         lines.append(f"pin {name} {status} {layer} {x} {y} {x1} {y1} {x2} {y2}")
         signal_pins += 1
     stage_cells = 0
+    buffers = []
     for line in cells.group(1).splitlines():
         found = CELL.match(line)
         if found and any(fnmatch.fnmatchcase(found.group(1), pattern) for pattern in LINK_STAGE):
             lines.append("cell " + " ".join(found.groups()))
             stage_cells += 1
-    if not signal_pins or not stage_cells:
-        raise ValueError(f"{def_path}: {signal_pins} signal pins and {stage_cells} link stage cells")
-    say(f"{signal_pins} signal pins and {stage_cells} link stage cells in {def_path}")
+        elif found and found.group(1) in RATE_BUFFERS:
+            buffers.append("buffer " + " ".join(found.groups()))
+    if not signal_pins or not stage_cells or len(buffers) != len(RATE_BUFFERS):
+        raise ValueError(f"{def_path}: {signal_pins} signal pins, {stage_cells} link stage cells and "
+                         f"{len(buffers)} of the {len(RATE_BUFFERS)} rate buffers")
+    lines.extend(sorted(buffers))
+    say(f"{signal_pins} signal pins, {stage_cells} link stage cells and {len(buffers)} rate buffers in {def_path}")
     return lines
 
 

@@ -144,6 +144,27 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off [$sram_net getName]"
 set rate_inverters [get_cells {u_rate_mux.u_clk64_inv u_rate_mux.u_clk32_inv}]
 unset_dont_touch $rate_inverters
 set rate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+# Place each buffer where release 1.2 has it, and hold it there
+set scale 1.0
+set rate_buffer_places {}
+foreach line [split [read [open flow/fcp1200/release12_places.txt]] "\n"] {
+  switch [lindex $line 0] {
+    units {
+      set scale [expr {[$block getDbUnitsPerMicron] / double([lindex $line 1])}]
+    }
+    buffer {
+      lassign $line kind name master x y orient
+      dict set rate_buffer_places $name orient [string map {FN MY FS MX N R0 S R180} $orient]
+      dict set rate_buffer_places $name location [list [expr {round($x * $scale)}] [expr {round($y * $scale)}]]
+    }
+  }
+}
+foreach clock {lnk64_clk lnk32_clk} {
+  if {![dict exists $rate_buffer_places ${clock}_rate_buffer]} {
+    error "cts: release 1.2's place of ${clock}_rate_buffer is not in flow/fcp1200/release12_places.txt"
+  }
+}
 set rate_region [$block findRegion link_clock]
 set rate_nets {}
 
@@ -166,8 +187,9 @@ foreach {clock loads} {
     $iterm disconnect
     $iterm connect $rate_net
   }
-  $buffer setLocation {*}[[$block findInst [lindex $loads 0]] getLocation]
-  $buffer setPlacementStatus PLACED
+  $buffer setOrient [dict get $rate_buffer_places ${clock}_rate_buffer orient]
+  $buffer setLocation {*}[dict get $rate_buffer_places ${clock}_rate_buffer location]
+  $buffer setPlacementStatus FIRM
   $rate_region addInst $buffer
   lappend rate_nets ${clock}_rate_net
 }
@@ -214,8 +236,8 @@ set_dont_touch $rate_gates
 estimate_parasitics -placement
 
 # Delay each root behind its test mux until the mean insertion delay at SS reaches its plan on the placement's
-# wire estimate. The base grade's extraction put both trees 20 to 22 ps earlier than that estimate, so each
-# aim stands 20 ps above the plan of 350 and 420 ps.
+# wire estimate. Extraction put the core tree of both grades 9 to 10 ps earlier than that estimate and the
+# link tree 12 to 16 ps earlier, so the aims stand 10 and 20 ps above the plan of 350 and 420 ps.
 set root_delay_cell BUFx4_ASAP7_75t_R
 set root_trim_cells {}
 foreach vt {R L} {
@@ -263,6 +285,45 @@ proc trim_root {clock root target} {
     $first swapMaster [[ord::get_db] findMaster $first_master]
   }
 
+  # Try the tree without the buffer next to the test mux, with every cell in place of the buffer behind it.
+  # Together with a swap or one more buffer this reaches every 5 ps or so between whole buffers.
+  set behind {}
+  if {$first ne ""} {
+    set root_net [[$first findITerm A] getNet]
+    set first_net [[$first findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$first_net getITerms] {
+      if {[$iterm getInst] ne $first} {
+        lappend moved $iterm
+        if {[string match ${clock}_delay_buffer* [[$iterm getInst] getName]]} {
+          set behind [$iterm getInst]
+        }
+      }
+    }
+  }
+  if {$behind ne ""} {
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$first findITerm A] disconnect
+    set behind_master [[$behind getMaster] getName]
+    foreach cell $root_trim_cells {
+      $behind swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [expr {[sample_mean $sample] + $offset}]
+      if {abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] drop $cell]
+      }
+    }
+    $behind swapMaster [[ord::get_db] findMaster $behind_master]
+    [$first findITerm A] connect $root_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $first_net
+    }
+  }
+
   # Try one more buffer of every cell
   set extra [insert_buffer -buffer_cell $root_delay_cell -load_pins $loads -load_pins_on_diff_nets \
     -location $root_place -buffer_name ${clock}_delay_buffer -net_name ${clock}_delay_net]
@@ -294,6 +355,20 @@ proc trim_root {clock root target} {
     odb::dbNet_destroy $extra_net
     if {$choice eq "swap"} {
       $first swapMaster [[ord::get_db] findMaster $cell]
+    }
+    if {$choice eq "drop"} {
+      set first_name [$first getName]
+      set root_buffers [lmap buffer $root_buffers {
+        if {[get_full_name $buffer] eq $first_name} continue
+        set buffer
+      }]
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $first_net
+      $behind swapMaster [[ord::get_db] findMaster $cell]
     }
   }
   foreach buffer $root_buffers {
@@ -328,7 +403,7 @@ proc sample_mean {sample} {
   expr {$total / [llength $pins]}
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach {clock root target} {core_clk u_core_tmux.u_out_nand/Y 370 lnk64_clk u_lnk_tmux.u_out_nand/Y 440} {
+foreach {clock root target} {core_clk u_core_tmux.u_out_nand/Y 360 lnk64_clk u_lnk_tmux.u_out_nand/Y 440} {
   set root_box [[$block findInst [get_full_name [[get_pins $root] instance]]] getBBox]
   set root_place [list [expr {[$root_box xMax] / double($dbu) + 1.0}] [expr {[$root_box yMin] / double($dbu)}]]
   set gain 15.0
@@ -494,7 +569,7 @@ foreach inst [concat $sram_buffers [list [get_cells sram_clock_trunk]]] {
 estimate_parasitics -placement
 
 # Trim the core tree again for the trunk's load on its root
-trim_root core_clk u_core_tmux.u_out_nand/Y 370
+trim_root core_clk u_core_tmux.u_out_nand/Y 360
 
 # Read every mode again with the tree built, so that port budgets count from the mean arrival, and time each
 # at SS and FF
