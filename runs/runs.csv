@@ -89,3 +89,5 @@ release14_signoff,2026-12-22,6_2_eco,43.9,0,16.1,,0,,"bfcde94: SIGNOFF PASS fcp_
 release21_signoff,2026-12-22,6_2_eco,31.2,0,10.8,,0,,"bfcde94: SIGNOFF FAIL fcp1200_release21 on coverage and mutants alone (enable_in_traffic cannot aim at 833.33 ps); both pass in their own run after 9c4d3d9; core insertion 369.5 ps miss (signoff_release21.rst)"
 ci_c1f6a32,2026-12-22,,,,,,,,"c1f6a32: .ci/run in a clean clone with an empty HOME failed on coverage (rate_switch rise race of the bench checker, fixed in bfcde94)"
 ci_9c4d3d9,2026-12-22,3_3_place_global,,,,,,,"9c4d3d9: .ci/run in a clean clone with an empty HOME: exit 0, 11 min 19 s (release.rst)"
+trial14_trim,2026-12-22,6_2_eco,18.9,0,17.6,,,,"flow of db0053e on release 1.4's placement: core mean 349.6 ps at SS on the flow's extraction (core_trim.rst)"
+trial21_trim,2026-12-22,6_2_eco,28.1,0,18.1,,0,,"flow of db0053e on release 2.1's placement (flow figures): signoff --release SIGNOFF PASS (30 checks, setup +26.2 ps, hold +16.1 ps), core 350.9 ps at SS, check_link_stage passes (core_trim.rst)"
