@@ -685,7 +685,10 @@ bypass order, the abort count and the 12-beat output stage sound, and the eight 
        ``xbar_valid`` for one or two cycles; the buffer hides two.
      - moderate
      - Not fixed. A six-beat cap would hide four, but the output stage would then hold 14 beats, above the
-       bench's 12-beat freed-buffer allowance. The interface page states the case, and ``tb/pending`` lists it.
+       bench's 12-beat freed-buffer allowance. A one-word write park in the forwarder, which lets a read win over
+       a packer write of its bank, was worked out on paper but not built or simulated. By that reasoning a run
+       of one-beat units could still lose up to three slots when frames of 7 or 8 words arrive at the full
+       64GFC rate, because each writes bank 0. The interface page states the case, and ``tb/pending`` lists it.
      - ``tb_xbar_out`` (0 to 2 slots must pass; 3 and 4 are reported)
    * - K6
      - The integration notes still named release 1.3 as current, its three-word buffer, busy as a function of a

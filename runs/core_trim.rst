@@ -1,5 +1,5 @@
 Core tree trim and link rate buffers of releases 1.4 and 2.1
-===========================================================
+============================================================
 
 The release run at ``bfcde94`` left release 2.1's core tree at 369.5 ps at SS on the flow's extraction, against
 the plan of 350 ps within 12.5 ps, and ``check_link_stage`` found ``lnk32_clk_rate_buffer`` one row below release

@@ -4,6 +4,43 @@ Release runs
 Releases 1.4 and 2.1
 --------------------
 
+The release run of releases 1.4 and 2.1 was made at ``02d7743`` in a clean clone with a link to the locked files
+beside it, so that the lock was compared. Its build folder was seeded with the frozen chain's folders
+(``build/fcp``, ``build/fcp_eco1``) of the earlier release clone, which the same committed scripts had made, and
+make skipped them. ``make eco1`` and ``make -j2 signoff SIGNOFF_ARGS=--record`` ran from 13:49 to 14:58 and built
+both grades from their sources:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_release14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fcp1200_release21: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project check of ``make checks-release14`` and ``make checks-release21`` passed after its sign-off (scan
+shift and capture, four-state reset, SLVT share, chains, rate switch, clock targets, link clock stage, spare cells
+and the places table), and ``make signoff`` exited 0. The run wrote the figures of both configurations into
+``runs/signoff.csv``. Both final DEFs are byte for byte those of the trial layouts in ``runs/core_trim.rst``.
+
+``signoff run --release`` then ran on each grade's layout in the same clone, one after the other, from 15:31 to
+16:39:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_release14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcp1200_release21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check compared the locked files (none missing or changed), and the record check found all 24 figures of
+each within their bounds. At a release the extra bench is not counted, and the mutants and coverage bars held on
+the design's own bench alone (30 of 30 and 16 of 20 mutants, 97.0% of lines and branches, on both grades).
+``make grade-table`` then wrote ``runs/grades.rst`` from these reports. ``make check-views`` was not run in this
+clone. ``make release-runs`` and the proofs were not run again, because the RTL, the patches and the bench are
+those of ``bfcde94``.
+
+CI (``.ci/run`` with an empty ``HOME``) passed at ``02d7743`` in another clean clone after the release runs
+(exit 0, 13 minutes 56 seconds).
+
+First release run
+~~~~~~~~~~~~~~~~~
+
 The release runs of releases 1.4 and 2.1 were made at ``bfcde94`` in a clean clone with a link to the locked files
 beside it, so that the lock was compared. Its build folder was seeded with the frozen chain's folders
 (``build/fcp``, ``build/fcp_eco1``) of the working build of this session, which the same committed scripts had

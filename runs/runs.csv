@@ -91,3 +91,6 @@ ci_c1f6a32,2026-12-22,,,,,,,,"c1f6a32: .ci/run in a clean clone with an empty HO
 ci_9c4d3d9,2026-12-22,3_3_place_global,,,,,,,"9c4d3d9: .ci/run in a clean clone with an empty HOME: exit 0, 11 min 19 s (release.rst)"
 trial14_trim,2026-12-22,6_2_eco,18.9,0,17.6,,,,"flow of db0053e on release 1.4's placement: core mean 349.6 ps at SS on the flow's extraction (core_trim.rst)"
 trial21_trim,2026-12-22,6_2_eco,28.1,0,18.1,,0,,"flow of db0053e on release 2.1's placement (flow figures): signoff --release SIGNOFF PASS (30 checks, setup +26.2 ps, hold +16.1 ps), core 350.9 ps at SS, check_link_stage passes (core_trim.rst)"
+release14_signoff2,2026-12-22,6_2_eco,17.8,0,16.7,,0,,"02d7743: SIGNOFF PASS fcp_release14 (29 checks, record written) and with --release (30 checks); 60714 cells; 62.5 mW; IR 1.90%; core 350.8 ps; every project check passes (release.rst)"
+release21_signoff2,2026-12-22,6_2_eco,26.2,0,16.1,,0,,"02d7743: SIGNOFF PASS fcp1200_release21 (29 checks, record written) and with --release (30 checks); 60746 cells; 70.3 mW; IR 2.14%; core 350.9 ps; every project check passes (release.rst)"
+ci_02d7743,2026-12-22,3_3_place_global,,,,,,,"02d7743: .ci/run in a clean clone with an empty HOME: exit 0, 13 min 56 s (release.rst)"

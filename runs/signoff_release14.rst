@@ -1,6 +1,9 @@
 Sign-off of release 1.4
 =======================
 
+This record is of the first release run at ``bfcde94``. The layout of ``02d7743``, with the core tree trimmed
+nearer its plan, gave ``SIGNOFF PASS`` with and without the release bars (``runs/release.rst``, ``runs/grades.rst``).
+
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran ``signoff run signoff/fcp_release14.toml --record`` on the layout in
 ``build/fcp_release14`` in the release clone at ``bfcde94`` (``runs/release.rst``). It passed every check and wrote
 the configuration's figures into ``runs/signoff.csv``:

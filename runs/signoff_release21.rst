@@ -1,6 +1,9 @@
 Sign-off of release 2.1
 =======================
 
+This record is of the first release run at ``bfcde94``. The layout of ``02d7743``, with the core tree trimmed
+nearer its plan, gave ``SIGNOFF PASS`` with and without the release bars (``runs/release.rst``, ``runs/grades.rst``).
+
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran ``signoff run signoff/fcp1200_release21.toml --record`` on the
 layout in ``build/fcp1200_release21`` in the release clone at ``bfcde94`` (``runs/release.rst``):
 
