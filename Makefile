@@ -198,7 +198,7 @@ rate-switch: eco duty-cycle
 # sign-off run waits for the other under one lock file.
 SIGNOFF_ARGS ?=
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock
-signoff: signoff-1.4 signoff-2.1
+signoff: signoff-1.5 signoff-2.2
 
 # The whole sign-off of release 1.2, ECO 1: the frozen layout chain from synthesis through its ECO stage, the functional
 # ECO on that database, its GDS, views and picture, then the sign-off command on the ECO's configuration, then

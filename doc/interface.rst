@@ -280,12 +280,6 @@ each unit among lanes that have the unit's words stored and ``xbar_lane_ready`` 
 mode is offered only once its frame is complete. A lane in cut-through mode is offered as soon as its next unit
 is stored. ``xbar_valid`` falls only when no lane has a unit ready.
 
-A run of one-beat units at the end of a stored backlog leaves one unit a cycle, and a packer write to the bank of
-the next read delays that read by a cycle. The read-ahead buffer keeps ``xbar_valid`` at 1 through two such delays
-in a run. Three or four can meet in one run only when the frame lengths put each lane's last unit in the bank
-that the packer writes just as its read comes up, and ``xbar_valid`` can then fall for one or two cycles while
-lanes have units ready. No beat is lost, repeated or reordered.
-
 ``xbar_lane_ready[i]`` stops the choice of lane i from the cycle after it is sampled 0. Beats of lane i already
 chosen still come: at most 16 beats of lane i are offered after a rising edge at which ``xbar_lane_ready[i]`` is
 sampled 0. The crossbar must lower ``xbar_lane_ready[i]`` while it still has room for 16 beats of lane i.

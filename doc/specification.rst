@@ -108,12 +108,19 @@ pointer. For each bank word it chooses a lane round robin and reads the word int
 crossbar output, which serializes each bank word into two beats. A lane may be chosen in consecutive
 cycles, because a frame with an odd number of beats ends with a one-beat unit, and a strict two-cycle slot
 would then lose an output cycle. The descriptor carries the last beat's word count, so that a one-cell frame
-starts without a second, dependent read of the next-cell memory. A bank write has priority over a read in the
-same cycle, so a read can slip by a cycle. The read-ahead buffer hides that slip, because consecutive reads of a
-frame alternate between the bank pairs (banks 0 and 1, banks 2 and 3).
+starts without a second, dependent read of the next-cell memory. A closing descriptor write that comes while the
+lane's fetch of that descriptor is on its way is kept for the lane and applied to the descriptor as the fetch
+returns, because the fetch may have read it before the write. A frame stored behind two fetched descriptors is
+therefore complete when it reaches the head of its lane.
 
-That holds within one frame but not at the end of a backlog of several lanes, where the round robin can leave every
-lane's last unit as a one-beat word, so that a run of one-beat units leaves one a cycle. The buffer holds up to four
+A read keeps its bank over a packer write in the same cycle. The write waits in one of two holding entries and
+goes to its bank in the first cycle in which no read uses that bank, oldest first, one write a cycle on the shared
+write data bus. A read of a word that is still held takes the word from its entry, and the pair register captures
+it from there. Each pair register loads only in its capture cycle.
+
+Within one frame, consecutive reads alternate between the bank pairs (banks 0 and 1, banks 2 and 3). At the end of
+a backlog of several lanes the round robin can leave every lane's last unit as a one-beat word, so that a run of
+one-beat units leaves one a cycle and the buffer cannot gain on the output. The buffer holds up to four
 words but never more than four beats. A word moves in only if fewer than four words are held or one leaves in the
 same cycle, and if the beats held, less the beat leaving, plus its own come to at most four. A bank pair whose
 register is still capturing a word takes a new read only if that word will fit by the same count. The entries are
@@ -122,31 +129,18 @@ behind the output at 12 (the output register, the skid buffer, the buffer, the t
 being captured), which the buffer proof shows, so the crossbar's lane ready allowance holds with the grant
 register's two beats, and so do the frames whose buffers are already freed while their last beats still wait.
 
-Lost read slots
-~~~~~~~~~~~~~~~
+Held writes
+~~~~~~~~~~~
 
-During a run of one-beat units the crossbar takes one beat per core cycle and the forwarder issues at most one read
-per cycle, so the buffer cannot gain on the output. Every read slot lost in the run lowers the lead by a cycle, and
-only a two-beat unit gives one back. A packer write blocks a read of its bank for one cycle, so it costs at most
-one slot. Writes come one per two link cycles, which is 5 core cycles at 941.18 ps (4 to 6 when a pointer
-synchronizer resolves late) and 5 or 6 at 833.33 ps. The lead that a run starts with is set by the beat cap and the
-words held: with four one-beat words in reserve the buffer hides two lost slots wherever they fall in the run.
-Release 1.3's buffer of three words hides one or two, depending on where the slots fall.
-
-================ ============ ============ =======================================================
-Run              941.18 ps    833.33 ps    Lost slots
-================ ============ ============ =======================================================
-one bank         2            2            one write of the run's bank, one of the bank of a
-                                           two-beat unit of the frame being written
-banks in turn    up to 4      up to 4      14 units in 18 cycles, each write meeting the read of
-                                           its bank
-================ ============ ============ =======================================================
-
-The first row is the backlog of stored lanes whose frames all end in the same cell word while one lane is written
-at the full link rate, and the buffer hides it at both core clocks. The second needs frame lengths that put each
-lane's last word in the bank that the packer writes just as its read comes up. There the buffer hides two of the
-four slots, and ``xbar_valid`` can fall for up to two cycles in the run. A deeper beat cap would hide them, but
-it would raise the beats that wait behind the output above 12.
+A read waits for a bank write only when a third write of its bank arrives while both holding entries wait on that
+bank. The held write then goes first and the read follows a cycle later. An entry waits only while reads of its
+bank come in consecutive cycles. That needs a run of one-beat units from lanes whose last units lie in that bank,
+because a lane's consecutive units alternate between the bank pairs and reads of two-beat units soon fill the
+buffer and pause. Writes come at most one per two link cycles, which is 4 to 6 core cycles at 941.18 ps and 5 or 6
+at 833.33 ps, apart from the closing writes of a frame cut by a link domain reset. A third write of one bank in a
+run therefore needs at least nine consecutive reads of that bank, with every write of the lane being stored in the
+same bank (frames of one bank word). A run has at most 15 one-beat units, one for each lane, so at most two reads
+in it can wait, and the four one-beat words in reserve at the start of a run hide two.
 
 Memories
 --------

@@ -1,9 +1,18 @@
 # Releases 1.4 and 2.1: both speed grades laid out anew from one set of sources
 
-# The frozen RTL with ECO 1's and ECO 2's patches and the repairs of the link path, the rate mux and the
-# crossbar output, with their bench and unit tests
-RELEASE_PATCHES := $(ECO2_PATCHES) eco/eco3_link_rtl.patch eco/eco3_rate_rtl.patch eco/eco3_output_rtl.patch \
+# The frozen RTL with ECO 1's and ECO 2's patches, the repairs of the link path, the rate mux and the crossbar
+# output of releases 1.4 and 2.1, and the forwarder's held bank writes and late closing writes of releases 1.5 and
+# 2.2, with their bench and unit tests
+RELEASE14_PATCHES := $(ECO2_PATCHES) eco/eco3_link_rtl.patch eco/eco3_rate_rtl.patch eco/eco3_output_rtl.patch \
   eco/eco3_tb.patch eco/eco3_link_unit.patch eco/eco3_rate_unit.patch eco/eco3_output_unit.patch
+RELEASE_PATCHES := $(RELEASE14_PATCHES) eco/eco4_forward_rtl.patch eco/eco4_tb.patch eco/eco4_forward_unit.patch
+
+# Release 1.4's sources with the bench of releases 1.5 and 2.2, on which the new runs must fail
+PRIOR_SOURCE := build/checks/release14_prior
+.PHONY: release14-prior-source
+release14-prior-source:
+	python3 scripts/eco_source.py --patches $(RELEASE14_PATCHES) eco/eco4_tb.patch --out $(PRIOR_SOURCE) \
+	  --copy rtl tb tests/cases tests/unit
 
 # Each grade runs the 1,200 MHz grade's stages (release 1.2's floorplan, pins, power grid and link stage, with
 # its own placement, clock trees, spares, routing and repair) with its build folder, constraints and clock.
@@ -67,7 +76,7 @@ RELEASE21_CHECKS = CHECKS_1200_FIGURES=$(RELEASE21_BUILD)/checks CHECKS_1200_WOR
   SPARES_DEF=$(RELEASE21_BUILD)/6_2_eco.def SPARES_FIGURES=$(RELEASE21_BUILD)/checks/spares.txt \
   LINK_STAGE_NEW="$(RELEASE_STAGE_NEW)"
 
-.PHONY: checks-release14 checks-release21 signoff-1.4 signoff-2.1
+.PHONY: checks-release14 checks-release21 signoff-1.5 signoff-2.2
 checks-release14:
 	$(RELEASE14_MAKE) checks-fcp1200 $(RELEASE14_CHECKS)
 
@@ -84,13 +93,13 @@ check-capture-fails-release21:
 
 # Each grade's sign-off: its layout, views and picture, the sign-off command on its configuration, then its
 # checks, which run even when sign-off fails. Release 1.2's final DEF is the abstract that both keep.
-signoff-1.4: release14-views eco1
+signoff-1.5: release14-views eco1
 	@status=0; \
 	$(SIGNOFF_ONE) signoff run signoff/fcp_release14.toml $(SIGNOFF_ARGS) --out build/signoff/fcp_release14 || status=1; \
 	$(MAKE) --no-print-directory checks-release14 || status=1; \
 	exit $$status
 
-signoff-2.1: release21-views eco1
+signoff-2.2: release21-views eco1
 	@status=0; \
 	$(SIGNOFF_ONE) signoff run signoff/fcp1200_release21.toml $(SIGNOFF_ARGS) --out build/signoff/fcp1200_release21 || status=1; \
 	$(MAKE) --no-print-directory checks-release21 || status=1; \

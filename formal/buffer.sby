@@ -31,10 +31,10 @@ release20: read_slang release20/fcp_xbar_out.sv buffer_props.sv --top fcp_buffer
 beats_raised: read_slang mutant/fcp_xbar_out_beats.sv buffer_props.sv --top fcp_buffer_props
 wrap_removed: read_slang mutant/fcp_xbar_out_wrap.sv buffer_props.sv --top fcp_buffer_props
 pair_loosened: read_slang mutant/fcp_xbar_out_pair.sv buffer_props.sv --top fcp_buffer_props
-release14: read_slang release14/fcp_xbar_out.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
-four_beats_raised: read_slang mutant/fcp_xbar_out_four_beats.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
-four_pair_loosened: read_slang mutant/fcp_xbar_out_four_pair.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
-four_entry_lost: read_slang mutant/fcp_xbar_out_four_entry.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
+release14: read_slang -D HELD_WORDS release14/fcp_xbar_out.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
+four_beats_raised: read_slang -D HELD_WORDS mutant/fcp_xbar_out_four_beats.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
+four_pair_loosened: read_slang -D HELD_WORDS mutant/fcp_xbar_out_four_pair.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
+four_entry_lost: read_slang -D HELD_WORDS mutant/fcp_xbar_out_four_entry.sv buffer_props.sv --top fcp_buffer_props -G ENTRIES=4 -G BEATS=4
 prep -top fcp_buffer_props
 
 [files]

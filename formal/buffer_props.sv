@@ -65,6 +65,10 @@ module fcp_buffer_props #(
     .read_eof_kind (read_eof_kind),
     .read_open     (read_open),
     .read_queued   (read_queued),
+`ifdef HELD_WORDS
+    .read_held     (1'b0),
+    .held_data     (256'd0),
+`endif
     .pair_ready    (pair_ready),
     .xbar_valid    (),
     .xbar_data     (),
@@ -191,10 +195,28 @@ module fcp_buffer_props #(
     end
   end
 
+  // A pair register that loads only in its capture cycle follows its bank from a capture up to a read into the
+  // pair that a reset drops
+  logic [1:0] loaded = 2'b00;
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      if (rst && read_valid && read_pair == 1'(pair)) begin
+        loaded[pair] <= 1'b0;
+      end else if (started && u_xbar_out.capture_valid && u_xbar_out.capture_pair == 1'(pair)) begin
+        loaded[pair] <= 1'b1;
+      end
+    end
+  end
+
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     always_comb begin
       if (started) begin
+`ifdef HELD_WORDS
+        if (!read_before[pair] && loaded[pair]) begin
+`else
         if (!read_before[pair]) begin
+`endif
           pair_follows: assert (u_xbar_out.pair_data[pair] == bank_rdata[{1'(pair), u_xbar_out.pair_select[pair]}]);
         end
         pair_kept: assert (!(u_xbar_out.stays[pair] && u_xbar_out.capturing[pair]));

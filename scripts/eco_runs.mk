@@ -48,16 +48,17 @@ eco-runs-fails: eco-source eco2-source
 	fi
 
 # The repairs' runs through the bench check on release 1.3's RTL, where the runs of its faults must fail, and on
-# release 1.4's, where all must pass, and all on release 2.1's at its own core clock
+# release 1.4's, where all must pass; the runs of releases 1.5 and 2.2 on release 1.4's RTL, where the runs of its
+# faults must fail, and on release 1.5's, where all must pass; and all on release 2.2's at its own core clock
 RELEASE_RUNS_WORK := $(RELEASE14_BUILD)/runs
 .PHONY: release-runs release-runs-fails
-release-runs: eco2-source release14-source release21-source
-	python3 scripts/eco_runs.py --eco eco3 release21 --work $(RELEASE_RUNS_WORK) \
+release-runs: eco2-source release14-source release21-source release14-prior-source
+	python3 scripts/eco_runs.py --eco eco3 eco4 release21 --work $(RELEASE_RUNS_WORK) \
 	  --figures $(RELEASE14_BUILD)/checks/release_runs.txt
 
 # The same check with release 1.3's RTL standing in for release 1.4's, which it must refuse
 RELEASE_RUNS_FAILS := build/checks/release_runs_doctored
-release-runs-fails: eco2-source release14-source
+release-runs-fails: eco2-source release14-source release14-prior-source
 	@mkdir -p $(RELEASE_RUNS_FAILS)
 	@python3 scripts/eco_runs.py --eco eco3 --side after --rtl eco3:after=$(ECO2_SOURCE)/design.json \
 	  --work $(RELEASE_RUNS_FAILS)/work --figures $(RELEASE_RUNS_FAILS)/figures.txt > $(RELEASE_RUNS_FAILS)/run.log 2>&1; \

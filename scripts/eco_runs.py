@@ -42,11 +42,20 @@ ECO3_RUNS = {
 }
 ECO3_RUNS.update({plusargs: (None, "pass") for plusargs in ECO2_RUNS if plusargs not in ECO3_RUNS})
 
-# The same runs on release 2.1, the 1,200 MHz grade, at its own core clock. ECO 2's traffic sweep is left out:
+# Runs of the bench of releases 1.5 and 2.2, with the outcome each must have on release 1.4's RTL and on release
+# 1.5's: a run of one-beat units whose reads meet packer writes of their banks, and short frames of a lane queued
+# behind a backlog. Every earlier run is judged on release 1.5 alone.
+ECO4_RUNS = {
+    "+test=unit_slots": ("fail", "pass"),
+    "+test=queued_short": ("fail", "pass"),
+}
+ECO4_RUNS.update({plusargs: (None, "pass") for plusargs in ECO3_RUNS if plusargs not in ECO4_RUNS})
+
+# The same runs on release 2.2, the 1,200 MHz grade, at its own core clock. ECO 2's traffic sweep is left out:
 # it needs a first beat checked two core cycles after the last beat of the frame before, one link cycle later,
 # and at 833.33 ps the two are two core cycles apart only when the last beat lands within 147 ps of a core edge,
 # which the sweep does not aim at (it keeps 150 ps from every core edge).
-RELEASE21_RUNS = {plusargs: (None, "pass") for plusargs in ECO3_RUNS
+RELEASE21_RUNS = {plusargs: (None, "pass") for plusargs in ECO4_RUNS
                   if "core_ps" not in plusargs and plusargs != "+test=enable_in_traffic"}
 
 ECOS = {
@@ -56,7 +65,9 @@ ECOS = {
              "runs": ECO2_RUNS},
     "eco3": {"title": "The repairs", "before": "release 1.3", "after": "release 1.4",
              "config": "signoff/fcp_release14.toml", "runs": ECO3_RUNS},
-    "release21": {"title": "The repairs", "before": "none", "after": "release 2.1",
+    "eco4": {"title": "The forwarder's repairs", "before": "release 1.4", "after": "release 1.5",
+             "config": "signoff/fcp_release14.toml", "runs": ECO4_RUNS},
+    "release21": {"title": "The repairs", "before": "none", "after": "release 2.2",
                   "config": "signoff/fcp1200_release21.toml", "runs": RELEASE21_RUNS},
 }
 
@@ -142,7 +153,9 @@ def main():
     parser.add_argument("--frozen", default="design.json", help="design description of release 1.1")
     parser.add_argument("--eco1-source", default="build/fcp_eco1/src", help="ECO 1's patched sources")
     parser.add_argument("--eco2-source", default="build/fcp_eco2/src", help="ECO 2's patched sources")
-    parser.add_argument("--release14-source", default="build/fcp_release14/src", help="release 1.4's sources")
+    parser.add_argument("--release14-source", default="build/fcp_release14/src", help="release 1.5's sources")
+    parser.add_argument("--prior-source", default="build/checks/release14_prior",
+                        help="release 1.4's sources with the bench of release 1.5")
     parser.add_argument("--release21-source", default="build/fcp1200_release21",
                         help="release 2.1's build, whose design description has its core clock")
     parser.add_argument("--eco", nargs="+", choices=sorted(ECOS), default=["eco1", "eco2"])
@@ -157,15 +170,17 @@ def main():
 
     if os.path.exists(args.figures):
         os.remove(args.figures)
-    sources = {"eco1": args.eco1_source, "eco2": args.eco2_source, "eco3": args.release14_source,
-               "release21": args.release21_source}
+    sources = {"eco1": args.eco1_source, "eco2": args.eco2_source, "eco3": args.prior_source,
+               "eco4": args.release14_source, "release21": args.release21_source}
     designs = {
         ("eco1", "before"): args.frozen,
         ("eco1", "after"): os.path.join(args.eco1_source, "design.json"),
         ("eco2", "before"): os.path.join(args.eco1_source, "design.json"),
         ("eco2", "after"): os.path.join(args.eco2_source, "design.json"),
         ("eco3", "before"): os.path.join(args.eco2_source, "design.json"),
-        ("eco3", "after"): os.path.join(args.release14_source, "design.json"),
+        ("eco3", "after"): os.path.join(args.prior_source, "design.json"),
+        ("eco4", "before"): os.path.join(args.prior_source, "design.json"),
+        ("eco4", "after"): os.path.join(args.release14_source, "design.json"),
         ("release21", "after"): os.path.join(args.release21_source, "design.json"),
     }
     notes = {}

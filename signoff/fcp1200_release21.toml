@@ -1,10 +1,10 @@
-# Satinwood-FCP sign-off configuration of release 2.1, the 1,200 MHz grade
+# Satinwood-FCP sign-off configuration of release 2.2, the 1,200 MHz grade
 
 include = "signoff/fcp1200.limits.toml"
 design = "$design"
 
-# The sources of both grades (the frozen RTL with the patches of ECO 1, ECO 2 and the repairs), synthesized and
-# laid out anew at the core clock of 833.33 ps
+# The sources of both grades (the frozen RTL with the patches of ECO 1, ECO 2 and the repairs of releases 2.1 and
+# 2.2), synthesized and laid out anew at the core clock of 833.33 ps. The names are kept from release 2.1.
 [vars]
 design = "build/fcp1200_release21/design.json"
 build = "build/fcp1200_release21"
@@ -21,7 +21,8 @@ keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
 # The ECOs' runs: ECO 1's frame FIFO entries in adjacent core cycles and grant race, ECO 2's backlog release and
-# ENABLE at the free list's load, and the repairs' runs of the link path, the rate mux and the crossbar output.
+# ENABLE at the free list's load, the repairs' runs of the link path, the rate mux and the crossbar output, and
+# the runs of the forwarder's held writes and late closing writes.
 # ECO 2's traffic sweep is left out: at 833.33 ps it cannot aim at its cycle (scripts/eco_runs.py).
 [[extra_bench]]
 top = "fcp_tb"
@@ -35,7 +36,8 @@ plusargs = ["+test=adjacent_bb_scs +core_ps=1250", "+test=adjacent_link_reset +c
             "+test=backlog_release +release_ps=6250", "+test=backlog_release +release_ps=9000",
             "+test=enable_at_load",
             "+test=dense_markers", "+test=dense_frames", "+test=dense_cuts", "+test=rate_reverse",
-            "+test=short_frames", "+test=unit_backlog", "+test=cut_latency"]
+            "+test=short_frames", "+test=unit_backlog", "+test=cut_latency",
+            "+test=unit_slots", "+test=queued_short"]
 
 [[mode]]
 name = "func64"
