@@ -30,13 +30,14 @@ finish: route
 	  $(BACKEND) flow/finish.tcl)
 
 # Timing ECO on the routed, filled and extracted database. It always runs, and it copies the database as the
-# final one when every scene meets setup and hold by ECO_HOLD_FLOOR ps; otherwise it repairs, routes the touched nets again, fills
-# and extracts. Everything after it reads its database.
+# final one when every scene meets setup by ECO_SETUP_FLOOR ps and hold by ECO_HOLD_FLOOR ps; otherwise it repairs,
+# routes the touched nets again, fills and extracts. Everything after it reads its database.
 ECO_HOLD_FLOOR ?= 0
+ECO_SETUP_FLOOR ?= 0
 eco: finish
 	$(call stage,eco,$(BUILD)/$(ROUTED).odb $(BUILD)/$(ROUTED).spef $(BACKEND_COMMON) flow/eco.tcl,\
 	  $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).def $(BUILD)/$(FINAL).spef,\
-	  FCP_ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) $(BACKEND) flow/eco.tcl)
+	  FCP_ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) FCP_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) $(BACKEND) flow/eco.tcl)
 
 # GDS: the final DEF streamed over the cells' layouts. The platform's technology file names only the
 # technology LEF, and a path that counts from the DEF's folder, so the stream runs with a copy that names

@@ -151,13 +151,14 @@ foreach pattern $kept_cells {
 }
 report_stage $build_dir/6_2_eco_before.txt
 
-# Leave the layout as it is when every scene meets setup, and hold by the floor that the build asks for (ps),
-# since the sign-off command's extraction can read a hold path a few picoseconds worse than the flow's
+# Leave the layout as it is when every scene meets setup and hold by the floors that the build asks for (ps),
+# since the sign-off command's extraction can read a path a few picoseconds worse than the flow's
 set hold_floor [expr {[info exists ::env(FCP_ECO_HOLD_FLOOR)] ? $::env(FCP_ECO_HOLD_FLOOR) : 0.0}]
+set setup_floor [expr {[info exists ::env(FCP_ECO_SETUP_FLOOR)] ? $::env(FCP_ECO_SETUP_FLOOR) : 0.0}]
 set failing {}
 foreach line [split [exec cat $build_dir/6_2_eco_before.txt] "\n"] {
   lassign $line key value
-  if {[regexp {^setup_.*_wns_ps$} $key] && $value < 0.0} {
+  if {[regexp {^setup_.*_wns_ps$} $key] && $value < $setup_floor} {
     lappend failing $key
   }
   if {[regexp {^hold_.*_wns_ps$} $key] && $value < $hold_floor} {
@@ -182,7 +183,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+if {$setup_floor > 0.0} {
+  repair_timing -setup -setup_margin $setup_floor
+} else {
+  repair_timing -setup
+}
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 if {$hold_floor > 0.0} {
   repair_timing -hold -hold_margin [expr {$hold_floor + 5.0}]

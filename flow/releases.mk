@@ -22,15 +22,20 @@ RELEASE14_BUILD := build/fcp_release14
 # The timing ECO repairs hold paths under 10 ps on the flow's extraction, since the sign-off command's read the
 # first layouts' shift hold of the register port's acknowledge synchronizer 8.1 ps worse
 RELEASE_HOLD_FLOOR := 10
+
+# It repairs setup paths under 10 ps as well, since the sign-off command's read release 2.2's first layout 4.7 ps
+# worse than the flow's on the paths from xbar_ready to the output register
+RELEASE_SETUP_FLOOR := 10
 RELEASE21_BUILD := build/fcp1200_release21
 RELEASE14_SDC := constraints/release14/func32.sdc constraints/release14/func64.sdc constraints/capture.sdc \
   constraints/fcp_clocks.sdc constraints/fcp_crossings.sdc constraints/shift.sdc constraints/fcp_ports.sdc
 RELEASE14_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE14_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
   GRADE_CONSTRAINTS=constraints/release14 GRADE_SDC="$(RELEASE14_SDC)" GRADE_CORE_CLOCK=core_clk=0.94118 \
-  GRADE_PICTURE=doc/layout_release14.png ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR)
+  GRADE_PICTURE=doc/layout_release14.png ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR) \
+  ECO_SETUP_FLOOR=$(RELEASE_SETUP_FLOOR)
 RELEASE21_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(RELEASE21_BUILD) GRADE_PATCHES="$(RELEASE_PATCHES)" \
   GRADE_CONSTRAINTS=constraints/fcp1200 GRADE_CORE_CLOCK=core_clk=0.83333 GRADE_PICTURE=doc/layout_release21.png \
-  ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR)
+  ECO_HOLD_FLOOR=$(RELEASE_HOLD_FLOOR) ECO_SETUP_FLOOR=$(RELEASE_SETUP_FLOOR)
 
 .PHONY: release14-source release14-place release14-layout release14-views release21-source release21-place \
         release21-layout release21-views
