@@ -1,9 +1,35 @@
 Bench runs for a run of one-beat units that meets packer writes of its banks, and short frames of a lane queued behind a backlog
 
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -142,7 +142,12 @@
+                                128th frame) among frames of the lower lanes, the forwarding modes swapped, long
+                                frames with random ``xbar_lane_ready``, lane 2 alone with 0 to 9 primitives
+                                between frames in both modes, and rounds of every credit returned with
+-                               ``lnk_rdy_ack`` held at 0, the FIFO pointers moved by 3 modulo 16 between rounds
++                               ``lnk_rdy_ack`` held at 0, the FIFO pointers moved by 3 modulo 16 between rounds.
++                               Then lanes 10 and 2 in turn, in cut-through with allotment 4, receive frames of 7
++                               and 8 words behind a backlog of 11 lanes, as in ``queued_short``, with the length
++                               and EOF kind changing from frame to frame, so that closing writes meet fetches on
++                               their way. Four frames of the lane are then held and released while the other
++                               lanes send
+ ``+test=link_reset``           Link Reset by the partner with every credit's frame held: no VC_RDY until they     R6
+                                drain, then no drop for lack of cells, as the model predicts; VC_RDYs left
+                                offered at ``lnk_reset_done`` are withdrawn; three Link Resets 32 link cycles
 diff -ruN a/tb/fcp_tb.sv b/tb/fcp_tb.sv
 --- a/tb/fcp_tb.sv
 +++ b/tb/fcp_tb.sv
-@@ -2709,6 +2709,180 @@
+@@ -1292,6 +1292,8 @@
+     u_transmitter.ack_mode = 0;
+     queue_fetch_phase();
+     deep_lanes_phase();
++    closing_fetch_phase(10, 24, 24, 8);
++    closing_fetch_phase(2, 24, 24, 8);
+     final_checks();
+   endtask
+ 
+@@ -2709,6 +2711,261 @@
      final_checks();
    endtask
  
@@ -181,21 +207,103 @@ diff -ruN a/tb/fcp_tb.sv b/tb/fcp_tb.sv
 +    final_checks();
 +  endtask
 +
++  // One lane in cut-through with allotment 4 receives short frames back to back while eleven store-and-forward
++  // lanes of allotment 1 drain a backlog, as in queued_short. Its frames queue behind the backlog, so the
++  // forwarder fetches the third frame behind the head, and that frame's closing write often lands while the
++  // fetch is on its way. Then four completed frames of the lane are held and released while the other lanes send,
++  // so that its fetches return among other lanes' descriptor writes. Consecutive frames of the lane differ in
++  // length and EOF kind, so a completion applied to the wrong frame or lane shows at the scoreboard.
++  task automatic closing_fetch_phase(int stream, int rounds, int stream_frames, int held_rounds);
++    lane_allot_t allot;
++    lane_mask_t backlog;
++    int frames [LANE_SPAN][$];
++    int last_backlog;
++    $display("phase: lane %0d in cut-through receives short frames behind a backlog of 11 lanes", stream);
++    backlog = '0;
++    allot = '0;
++    last_backlog = 0;
++    for (int lane = 0; lane < 12; lane++) begin
++      if (lane != stream) begin
++        backlog[lane] = 1'b1;
++        allot[lane] = 4'd1;
++        last_backlog = lane;
++      end
++    end
++    allot[stream] = 4'd4;
++    configure(allot, lane_set(NUM_LANES, stream, 1), backlog | lane_set(NUM_LANES, stream, 1), 4, 0);
++    link_reset_without_ack(0);
++
++    // build the backlog's nine-beat frames and the lane's frames of 7 and 8 words
++    for (int variant = 0; variant < 4; variant++) begin
++      for (int lane = 0; lane < 12; lane++) begin
++        if (backlog[lane]) frames[lane].push_back(build_frame(lane, 26 + (variant + lane) % 4, -1, 3'(variant), EOF_N, END_EOF));
++      end
++    end
++    for (int n = 0; n < 12; n++) begin
++      frames[stream].push_back(build_frame(stream, n % 2, -1, 3'(n % 4), n % 3 == 1 ? EOF_N : EOF_T, END_EOF));
++    end
++
++    u_partner.gap_words = 6;
++    for (int round = 0; round < rounds; round++) begin
++      int cycles;
++      realtime start;
++
++      // store the backlog behind xbar_lane_ready, then start the short frames
++      u_xbar.lane_hold = backlog;
++      for (int lane = 0; lane < 12; lane++) begin
++        if (backlog[lane]) u_partner.send_ordered(frames[lane][(round + lane) % 4], F_BACKLOG);
++      end
++      while (u_partner.ordered_queue.size() != 0) #10;
++      wait_lane_sent(last_backlog, 3000.0);
++      for (int n = 0; n < stream_frames; n++) u_partner.send(frames[stream][(round + n) % 12]);
++
++      // release a random number of link cycles into the stream, at a random core phase
++      cycles = random_below(24);
++      repeat (cycles) @(posedge tb_link_clk);
++      #(real'(random_below(2353)) / 1000.0);
++      u_xbar.lane_hold = '0;
++      start = $realtime;
++      while (backlog_remaining != 0) begin
++        #10;
++        if ($realtime - start > 3000.0) begin
++          fail("stored frames not delivered");
++          break;
++        end
++      end
++      wait_idle();
++    end
++
++    // hold four completed frames of the lane, then release them while the other lanes send
++    for (int round = 0; round < held_rounds; round++) begin
++      u_xbar.lane_hold = lane_set(NUM_LANES, stream, 1);
++      for (int n = 0; n < DESC_DEPTH; n++) u_partner.send(frames[stream][(round + n) % 12]);
++      wait_lane_sent(stream, 3000.0);
++      for (int lane = 0; lane < 12; lane++) begin
++        if (backlog[lane]) u_partner.send(workload_frame(lane, WL_MIN, round));
++      end
++      repeat (20 + random_below(40)) @(posedge tb_core_clk);
++      u_xbar.lane_hold = '0;
++      wait_idle();
++    end
++    u_partner.gap_words = 2;
++  endtask
++
    initial begin
      real period;
      real core_ps;
-@@ -2719,7 +2893,9 @@
+@@ -2719,7 +2976,10 @@
      if ($value$plusargs("core_ps=%f", core_ps)) core_period = core_ps / 1000.0;
      if (!$value$plusargs("release_ps=%d", release_delay_ps)) release_delay_ps = 0;
      $display("test %s, core_clk period %0.5f ns", test, core_period);
 -    if (test inside {"dense_markers", "dense_frames", "unit_backlog", "cut_latency"}) watchdog_ns = 200000.0;
-+    if (test inside {"dense_markers", "dense_frames", "unit_backlog", "cut_latency", "unit_slots", "queued_short"}) begin
++    if (test inside {"dense_markers", "dense_frames", "unit_backlog", "cut_latency", "unit_slots", "queued_short",
++                   "xbar_stress"}) begin
 +      watchdog_ns = 200000.0;
 +    end
      if (!load_library()) finish_run();
      fork
        begin
-@@ -2934,12 +3110,28 @@
+@@ -2934,12 +3194,28 @@
  
    initial begin
      wait (test_ready);
