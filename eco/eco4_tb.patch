@@ -1,22 +1,5 @@
 Bench runs for a run of one-beat units that meets packer writes of its banks, and short frames of a lane queued behind a backlog
 
-diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -142,7 +142,12 @@
-                                128th frame) among frames of the lower lanes, the forwarding modes swapped, long
-                                frames with random ``xbar_lane_ready``, lane 2 alone with 0 to 9 primitives
-                                between frames in both modes, and rounds of every credit returned with
--                               ``lnk_rdy_ack`` held at 0, the FIFO pointers moved by 3 modulo 16 between rounds
-+                               ``lnk_rdy_ack`` held at 0, the FIFO pointers moved by 3 modulo 16 between rounds.
-+                               Then lanes 10 and 2 in turn, in cut-through with allotment 4, receive frames of 7
-+                               and 8 words behind a backlog of 11 lanes, as in ``queued_short``, with the length
-+                               and EOF kind changing from frame to frame, so that closing writes meet fetches on
-+                               their way. Four frames of the lane are then held and released while the other
-+                               lanes send
- ``+test=link_reset``           Link Reset by the partner with every credit's frame held: no VC_RDY until they     R6
-                                drain, then no drop for lack of cells, as the model predicts; VC_RDYs left
-                                offered at ``lnk_reset_done`` are withdrawn; three Link Resets 32 link cycles
 diff -ruN a/tb/fcp_tb.sv b/tb/fcp_tb.sv
 --- a/tb/fcp_tb.sv
 +++ b/tb/fcp_tb.sv
