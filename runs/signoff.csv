@@ -52,19 +52,19 @@ fcp1200_release21,bench_rate_switch_ns,23.388
 fcp1200_release21,bench_register_access_cycles,7
 fcp1200_release21,bench_rx_words_per_link_cycle,1
 fcp1200_release21,bench_xbar_words_per_core_cycle,1
-fcp1200_release21,cell_area_um2,9181.77
+fcp1200_release21,cell_area_um2,10129.4
 fcp1200_release21,core_area_um2,34110.2
 fcp1200_release21,die_area_um2,34977.1
 fcp1200_release21,excepted_endpoints,4068
 fcp1200_release21,exceptions,30
-fcp1200_release21,hold_slack_ns,0.016118
+fcp1200_release21,hold_slack_ns,0.013629
 fcp1200_release21,max_delays_ns,0.83333
 fcp1200_release21,period_ns,0.83333
-fcp1200_release21,power_mw,70.3305
-fcp1200_release21,setup_slack_ns,0.026213
-fcp1200_release21,synth_cells,49132
-fcp1200_release21,timed_endpoints,90870
-fcp1200_release21,wire_length_um,481374
+fcp1200_release21,power_mw,73.2771
+fcp1200_release21,setup_slack_ns,0.005304
+fcp1200_release21,synth_cells,54802
+fcp1200_release21,timed_endpoints,99118
+fcp1200_release21,wire_length_um,576747
 fcp_eco1,bench_beats_after_lane_ready_low,11
 fcp_eco1,bench_cell_allocations,1398
 fcp_eco1,bench_credit_latency_ns,5.407
@@ -118,16 +118,16 @@ fcp_release14,bench_rate_switch_ns,23.408
 fcp_release14,bench_register_access_cycles,7
 fcp_release14,bench_rx_words_per_link_cycle,1
 fcp_release14,bench_xbar_words_per_core_cycle,1
-fcp_release14,cell_area_um2,9096.16
+fcp_release14,cell_area_um2,9958.59
 fcp_release14,core_area_um2,34110.2
 fcp_release14,die_area_um2,34977.1
 fcp_release14,excepted_endpoints,4068
 fcp_release14,exceptions,30
-fcp_release14,hold_slack_ns,0.016666
+fcp_release14,hold_slack_ns,0.01733
 fcp_release14,max_delays_ns,0.94118
 fcp_release14,period_ns,0.94118
-fcp_release14,power_mw,62.4888
-fcp_release14,setup_slack_ns,0.017811
-fcp_release14,synth_cells,49217
-fcp_release14,timed_endpoints,90870
-fcp_release14,wire_length_um,489501
+fcp_release14,power_mw,64.6548
+fcp_release14,setup_slack_ns,0.029387
+fcp_release14,synth_cells,54201
+fcp_release14,timed_endpoints,99118
+fcp_release14,wire_length_um,574020
