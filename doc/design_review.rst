@@ -681,15 +681,11 @@ bypass order, the abort count and the 12-beat output stage sound, and the eight 
      - ``flow/fcp1200/cts.tcl`` hangs them on the request register's net (``65d85d0``).
      - the layout records (``runs/release14_layout.rst``)
    * - K5
-     - A run of one-beat units that meets three or four packer writes of the banks it reads still drops
-       ``xbar_valid`` for one or two cycles; the buffer hides two.
+     - A run of one-beat units that meets three or four packer writes of the banks it reads drops ``xbar_valid``
+       for one or two cycles; the buffer hides two.
      - moderate
-     - Not fixed. A six-beat cap would hide four, but the output stage would then hold 14 beats, above the
-       bench's 12-beat freed-buffer allowance. A one-word write park in the forwarder, which lets a read win over
-       a packer write of its bank, was worked out on paper but not built or simulated. By that reasoning a run
-       of one-beat units could still lose up to three slots when frames of 7 or 8 words arrive at the full
-       64GFC rate, because each writes bank 0. The interface page states the case, and ``tb/pending`` lists it.
-     - ``tb_xbar_out`` (0 to 2 slots must pass; 3 and 4 are reported)
+     - Releases 1.5 and 2.2 let the read keep its bank and hold the write in one of two entries (L1).
+     - ``unit_slots``; ``tb_xbar_out`` (0 to 2 slots must pass; 3 and 4 are reported)
    * - K6
      - The integration notes still named release 1.3 as current, its three-word buffer, busy as a function of a
        link-domain register, and busy falling two link cycles after the new clock runs.
@@ -708,3 +704,46 @@ bypass order, the abort count and the 12-beat output stage sound, and the eight 
      - low
      - The Link receive section states what overload does.
      - ``dense_cuts`` (no overload); no overload run
+
+Releases 1.5 and 2.2
+--------------------
+
+The forwarder's held bank writes, the reads served from them and the kept closing descriptor writes change the
+architecture of the frame store's read path, so the patch was reviewed against the requirements, the
+specification and the interface page before sign-off, by working cases through the patched RTL and by simulation
+probes: the datapath unit bench with a monitor and two added stress phases (70 seeds at 15 and 8 lanes, 732 reads
+of a held write, 18 cycles with both entries waiting on the read's bank, 261 kept closing writes), and the
+top-level bench runs ``unit_slots``, ``queued_short``, ``dense_frames``, ``unit_backlog``, ``xbar_stress``,
+``workload``, ``reset_core``, ``link_reset``, ``short_frames``, ``cut_latency`` and ``dense_cuts``, with the
+monitor. No read returned stale data, no holding entry was written after its cell was freed, no closing write was
+applied to the wrong descriptor, and ``xbar_valid`` never fell while a stored unit waited. The review found the
+order of held writes, the capture timing of a held word, the count of outstanding fetches, and the reset of the
+new state sound, and the two gaps below. Timing, netlist simulation and a proof of the bound on waiting reads were
+not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The project's tests hardly reach the new paths: the datapath unit bench reads no held word and keeps no
+       closing write, the top-level runs read two held words in all, and no run has both entries waiting on the
+       read's bank.
+     - moderate
+     - ``tb_xbar_out`` repeats its cases with every third word taken from a held write, the datapath unit bench
+       counts held writes, held reads, waiting reads and kept closing writes, and ``xbar_stress`` gains a phase
+       with frames queued behind a backlog. No project run makes a read wait for a holding entry; the
+       specification's Held writes section bounds it by reasoning, not by a proof.
+     - ``tb_xbar_out``; ``xbar_stress``; ``queued_short``
+   * - L2
+     - The interface page, the specification and finding K5 still said that a packer write takes the read's
+       bank.
+     - low
+     - They describe the held writes.
+     - reading of the documents
+

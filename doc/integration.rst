@@ -8,32 +8,33 @@ the resets and the test controls are on the north edge. This page gives what you
 can rely on. The ports and their behaviour are specified in *Satinwood-FCP interface*, and the floorplan is derived
 in *Physical design*.
 
-The block comes in two speed grades, which differ in the period of ``core_clk`` alone. Release 1.4 is the current
-release of the 1,062.5 MHz grade (941.18 ps), and release 2.1 that of the 1,200 MHz grade (833.33 ps). Both are
+The block comes in two speed grades, which differ in the period of ``core_clk`` alone. Release 1.5 is the current
+release of the 1,062.5 MHz grade (941.18 ps), and release 2.2 that of the 1,200 MHz grade (833.33 ps). Both are
 built from the same RTL and laid out anew by the same layout scripts, each for its own core clock, so every port,
 register and procedure on this page applies to both. Where a figure differs, this page gives it for each release.
-Releases 1.3 and 2.0 are superseded by them.
+Releases 1.3, 1.4, 2.0 and 2.1 are superseded by them.
 
 Both releases keep the abstract of release 1.2: the outline, the keep-out obstruction on M1 to M5, every signal
 pin with its layer, place and order, and the ``VDD`` and ``VSS`` stripes on M9. Releases 1.3 and 2.0 kept it as
-well, so a chip built for any of these releases takes release 1.4 or 2.1 without a floorplan change. The sign-off
+well, so a chip built for any of these releases takes release 1.5 or 2.2 without a floorplan change. The sign-off
 command holds both layouts to the final DEF of release 1.2. What changes for you against release 1.2 or 2.0 is
-listed below.
+listed below. Against releases 1.4 and 2.1, ``xbar_valid`` no longer falls while a lane has a unit ready, and the
+layouts, scan chains, clock trees, spare cells and views are new.
 
 =============== ==================================================================================================
-Item            Releases 1.4 and 2.1 against releases 1.2 and 2.0
+Item            Releases 1.5 and 2.2 against releases 1.2 and 2.0
 =============== ==================================================================================================
 Function        A frame that ends before its third word is counted in ``ABORTS``, and one of two words takes
                 its credit. A frame that finds the path to the core full is counted, also on a lane of
                 ``NUM_LANES`` or more. A cut-through frame reaches the crossbar one link cycle sooner, and the
-                read-ahead buffer holds four words (*Satinwood-FCP interface*, Link receive, Credits and
-                Crossbar output).
+                read-ahead buffer holds four words. ``xbar_valid`` falls only when no lane has a unit ready
+                (*Satinwood-FCP interface*, Link receive, Credits and Crossbar output).
 Power-on        ``STATUS`` bit 0 rises 259 core cycles after the core reset ends, not 256 (Resets).
 Rate switch     ``lnk_rate_busy`` falls only once the selected clock runs alone and the link domain has settled,
                 also when ``lnk_rate_sel`` returns before the switch is done (Link clocks and rate switch).
 Scan chains     Every chain is stitched anew, and every ``scan_out`` inverts. Generate the patterns again (Scan).
 Clock trees     New in both grades. Balance to the arrivals of the release's own sign-off run (Clocks).
-Spare cells     Release 1.4 carries spare cells like the 1,200 MHz grade, and their flip-flops are listed as
+Spare cells     Release 1.5 carries spare cells like the 1,200 MHz grade, and their flip-flops are listed as
                 unclocked (Spare cells).
 Hand-off views  New netlist, parasitics, timing views and GDS for each release (Hand-off views).
 =============== ==================================================================================================
@@ -44,8 +45,8 @@ Clocks
 =========== ============ ================================= ========== ==================
 Clock       Period (ps)  Source                            Pin        Setup uncertainty
 =========== ============ ================================= ========== ==================
-core_clk    941.18       chip PLL, 1,062.5 MHz (1.4)       north, M5  28.24 ps
-core_clk    833.33       chip PLL, 1,200 MHz (2.1)         north, M5  25.00 ps
+core_clk    941.18       chip PLL, 1,062.5 MHz (1.5)       north, M5  28.24 ps
+core_clk    833.33       chip PLL, 1,200 MHz (2.2)         north, M5  25.00 ps
 lnk64_clk   2,352.95     SerDes word clock, 425 MHz        west, M4   70.59 ps
 lnk32_clk   4,705.89     SerDes word clock, 212.5 MHz      west, M4   141.18 ps
 mgmt_clk    8,000        management processor, 125 MHz     north, M5  240 ps
@@ -68,12 +69,11 @@ planned at 350 ps at SS. The same rule holds for ``mgmt_clk``, which is balanced
 wider budget.
 
 You can plan your tree on 350 ps and 420 ps. The block holds its core mean at SS to within 14.1 ps of the plan
-in release 1.4 and 12.5 ps in release 2.1, half of the core clock's setup uncertainty, and leaves you the other
-half for your own tree and for jitter. Release 2.1's final layout misses its tolerance, with a core mean of 369.5
-ps at SS (the table below), so balance your tree to its measured arrivals (*Physical design*, Insertion tolerance). The link mean may be up to 35.3 ps late
+in release 1.5 and 12.5 ps in release 2.2, half of the core clock's setup uncertainty, and leaves you the other
+half for your own tree and for jitter. The link mean may be up to 35.3 ps late
 and no more than 8 ps early in both releases, because the PCS has no minimum delay outside. Balance your final
 tree to the mean arrivals that the release's sign-off run measures on the sign-off command's own extraction, which
-are given in ``runs/signoff_release14.rst`` and ``runs/signoff_release21.rst``. The block's port budgets are
+are given in ``runs/signoff_release15.rst`` and ``runs/signoff_release22.rst``. The block's port budgets are
 signed off against those arrivals.
 
 The table gives the mean insertion delay and the skew over the flip-flops of each domain at SS, measured by the
@@ -85,16 +85,16 @@ SRAM row is the arrival at the seven SRAM clock pins, which are deliberately clo
 to save hold buffers on their inputs.
 
 ======== ============================ =========== ============== ============== ============== ==============
-Mode     Domain                       Plan at SS  1.4 mean (ps)  1.4 skew (ps)  2.1 mean (ps)  2.1 skew (ps)
+Mode     Domain                       Plan at SS  1.5 mean (ps)  1.5 skew (ps)  2.2 mean (ps)  2.2 skew (ps)
 ======== ============================ =========== ============== ============== ============== ==============
-func64   core                         350 ps      361.2          16.2           369.5          13.2
-func64   link (``lnk64_clk``)         420 ps      424.2          17.2           429.3          11.5
-func64   mgmt                         none        132.9          0.7            132.3          1.0
-func32   link (``lnk32_clk``)         420 ps      423.7          17.2           428.8          11.5
-shift    core                         none        481.7          16.2           485.3          13.2
-shift    link                         none        488.1          17.2           492.1          11.5
-shift    mgmt                         none        509.9          0.7            503.9          1.0
-func64   SRAM clock pins (estimate)   none        268.0 to 299.0                284.0 to 313.3
+func64   core                         350 ps      356.3          17.6           350.1          30.3
+func64   link (``lnk64_clk``)         420 ps      423.6          20.7           425.8          15.1
+func64   mgmt                         none        140.1          1.1            132.1          0.8
+func32   link (``lnk32_clk``)         420 ps      423.0          20.7           425.1          15.1
+shift    core                         none        504.4          17.6           503.5          30.3
+shift    link                         none        488.5          20.7           490.9          15.1
+shift    mgmt                         none        511.6          1.1            503.6          0.8
+func64   SRAM clock pins (estimate)   none        246.0 to 276.0                233.1 to 291.0
 ======== ============================ =========== ============== ============== ============== ==============
 
 Link clocks and rate switch
@@ -219,8 +219,8 @@ output register directly, and the crossbar must lower ``xbar_lane_ready[i]`` whi
 of lane i.
 
 ``rst_core_n``, ``rst_lnk_n``, ``rst_mgmt_n`` and ``lnk_rate_sel`` are asynchronous and reach only synchronizers and
-the rate mux. Inside the block their paths are bounded to one core period (941.18 ps in release 1.4, 833.33 ps in
-release 2.1) without a hold check, and they carry no budget towards you. ``lnk_rate_busy`` is bounded the same way
+the rate mux. Inside the block their paths are bounded to one core period (941.18 ps in release 1.5, 833.33 ps in
+release 2.2) without a hold check, and they carry no budget towards you. ``lnk_rate_busy`` is bounded the same way
 inside. ``test_mode`` and ``scan_en`` are static and must be 0 in functional operation. In the functional modes
 ``scan_out`` follows functional flip-flops and toggles.
 
@@ -245,11 +245,11 @@ to M7 and rails on M1 and M2, and the SRAM supply pins on M4 through M5 straps o
 The block's static IR drop, from its M9 pins to the cells, is held to 3% of the supply on each rail. The drop of
 your grid up to those pins adds to it. Budget your grid against what your chip's limit leaves after the block's 3%.
 The block's own worst static drop is given in the README's results table. The analysis adds the SRAM powers below
-to the cells' power from the workload run. Those of release 2.1 are release 1.4's scaled to 1,200 MHz and
+to the cells' power from the workload run. Those of release 2.2 are release 1.5's scaled to 1,200 MHz and
 rounded up.
 
 =============== ================ ================
-Macro           Release 1.4      Release 2.1
+Macro           Release 1.5      Release 2.2
 =============== ================ ================
 256x256 bank    6 mW             6.78 mW
 256x32          1.5 mW           1.70 mW
@@ -273,17 +273,17 @@ asynchronous in both modes. Each mode holds ``test_mode`` and ``scan_en`` consta
 ``scan_en`` at least one ``scan_clk`` period ahead of the edge that should shift or capture.
 
 The chains are stitched by location after the first global placement, so every release has its own order.
-Releases 1.4 and 2.1 have the same chain lengths, and every chain of theirs has an odd length. The table gives the
-lengths and the polarity of ``scan_out`` from each build folder's ``scan_chains.txt``.
+Releases 1.5 and 2.2 have the same chain lengths. The table gives the lengths and the polarity of ``scan_out`` from
+each build folder's ``scan_chains.txt``.
 
 ======= ======== ============ ================== ============ ================== ============ ==================
-Chain   Domain   Length, 1.2  ``scan_out``, 1.2  Length, 2.0  ``scan_out``, 2.0  Length, 1.4  ``scan_out``, 1.4
-                                                                                 and 2.1      and 2.1
+Chain   Domain   Length, 1.2  ``scan_out``, 1.2  Length, 2.0  ``scan_out``, 2.0  Length, 1.5  ``scan_out``, 1.5
+                                                                                 and 2.2      and 2.2
 ======= ======== ============ ================== ============ ================== ============ ==================
-0       core     1,269        inverted           1,341        inverted           1,411        inverted
-1       core     1,273        inverted           1,341        inverted           1,411        inverted
-2       core     1,278        true               1,341        inverted           1,411        inverted
-3       core     1,266        true               1,340        true               1,409        inverted
+0       core     1,269        inverted           1,341        inverted           1,669        inverted
+1       core     1,273        inverted           1,341        inverted           1,669        inverted
+2       core     1,278        true               1,341        inverted           1,669        inverted
+3       core     1,266        true               1,340        true               1,666        true
 4       link     1,246        true               1,246        true               1,651        inverted
 5       link     1,246        true               1,246        true               1,651        inverted
 6       link     1,246        true               1,246        true               1,649        inverted
@@ -293,12 +293,12 @@ Chain   Domain   Length, 1.2  ``scan_out``, 1.2  Length, 2.0  ``scan_out``, 2.0 
 ASAP7's scan flip-flop has only an inverting output (QN), and the chains are stitched from QN to the next scan
 input, so the data inverts at every stage. A chain of odd length therefore shows its input inverted at
 ``scan_out``. The link chains are longer than in releases 1.2 and 2.0 because the frame FIFO's words hold two
-entries each.
+entries each, and the core chains because the forwarder holds bank writes and closing descriptor writes.
 
 Generate the test patterns again for each release from its own netlist and chain list. The netlist carries the
 inversion for pattern generation, and the stitching step writes the order of every chain and the polarity of its
-``scan_out`` to ``build/fcp_release14/scan_chains.txt`` for release 1.4 and
-``build/fcp1200_release21/scan_chains.txt`` for release 2.1. The scan shift check of ``make checks-release14``
+``scan_out`` to ``build/fcp_release14/scan_chains.txt`` for release 1.5 and
+``build/fcp1200_release21/scan_chains.txt`` for release 2.2. The scan shift check of ``make checks-release14``
 and ``make checks-release21`` shifts a marker through every chain of the netlist and compares the length and
 polarity that it measures with that list.
 
@@ -341,7 +341,8 @@ they are in the netlist, the DEF and the GDS like every other cell. The spare fl
 low, so your timer lists them as unclocked register pins, and nothing else of the block should appear in that
 list. The block's own stage check passes a layout whose only unclocked pins are those.
 
-Release 1.4 has 924 spare cells in 88 groups, 132 of them flip-flops, and release 2.1 has 989 in 94 groups, 139 of them flip-flops (the final DEF, ``6_2_eco.def``, of each build folder).
+Release 1.5 has 1,144 spare cells in 108 groups, 152 of them flip-flops, and release 2.2 has 1,222 in 115 groups,
+158 of them flip-flops (the final DEF, ``6_2_eco.def``, of each build folder).
 
 Estimates
 ---------
@@ -354,10 +355,10 @@ IR-drop analysis.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of release 1.4 into ``build/fcp_release14/views``, those of release 2.1
+``make views`` builds the hand-off views of release 1.5 into ``build/fcp_release14/views``, those of release 2.2
 into ``build/fcp1200_release21/views`` and those of release 1.2 into ``build/fcp_eco1/views``. ``make check-views``
-reads the views of releases 1.4 and 2.1 back and compares each with its block, and fails unless the abstracts of
-releases 1.2, 1.4 and 2.1 are the same file. The views are built from the committed scripts and are not
+reads the views of releases 1.5 and 2.2 back and compares each with its block, and fails unless the abstracts of
+releases 1.2, 1.5 and 2.2 are the same file. The views are built from the committed scripts and are not
 committed.
 
 =============================== ==================================================================================
@@ -408,10 +409,10 @@ with one pin moved and on constraints with one budget 25 ps longer, and passes o
 Building the releases
 ---------------------
 
-``make signoff`` runs ``make signoff-1.4`` and ``make signoff-2.1``. Each builds its release from the frozen RTL
+``make signoff`` runs ``make signoff-1.5`` and ``make signoff-2.2``. Each builds its release from the frozen RTL
 and the patches in ``eco/`` to the final layout in ``build/fcp_release14`` or ``build/fcp1200_release21``, writes
 the hand-off views, runs the sign-off command on ``signoff/fcp_release14.toml`` or
 ``signoff/fcp1200_release21.toml`` and then the project's checks on the layout (``make checks-release14`` or
 ``make checks-release21``). Both need release 1.2's final layout, whose abstract they keep, and build it first.
-The sign-off runs and their figures are recorded in ``runs/signoff_release14.rst`` and
-``runs/signoff_release21.rst``.
+The sign-off runs and their figures are recorded in ``runs/signoff_release15.rst`` and
+``runs/signoff_release22.rst``.

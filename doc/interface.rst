@@ -75,8 +75,8 @@ In functional operation ``test_mode`` and ``scan_en`` are 0.
 Speed grades
 ------------
 
-The block comes in two speed grades that differ in the period of ``core_clk``. Release 1.4 is the current
-release of the 1,062.5 MHz grade, and release 2.1 that of the 1,200 MHz grade. Both have the same RTL, and every
+The block comes in two speed grades that differ in the period of ``core_clk``. Release 1.5 is the current
+release of the 1,062.5 MHz grade, and release 2.2 that of the 1,200 MHz grade. Both have the same RTL, and every
 port, register, encoding and bound on this page holds for both. Earlier releases are described by this page at
 their own commits, which the README names. Times that are counted in core cycles are shorter in the 1,200 MHz
 grade, and times counted in link or mgmt cycles are unchanged. The bounds of this page that involve the core

@@ -2,8 +2,8 @@ Physical design
 ===============
 
 The block is one flat ASAP7 layout with seven SRAM macros, closed in the modes func64, func32, shift and capture.
-Both speed grades are laid out from the same sources by the same scripts, each for its own core clock: release 1.4
-with ``core_clk`` at 941.18 ps and release 2.1 at 833.33 ps. This page derives the floorplan, the power grid, the
+Both speed grades are laid out from the same sources by the same scripts, each for its own core clock: release 1.5
+with ``core_clk`` at 941.18 ps and release 2.2 at 833.33 ps. This page derives the floorplan, the power grid, the
 clock structure and the scan plan from the data flow, and then gives the layout stages of the two releases. The
 scripts are in ``flow/`` and ``flow/fcp1200/``, and their settings in ``flow/settings.tcl``, stage by stage.
 
@@ -71,8 +71,8 @@ closer straps. The vias between M6 and M7 and between M8 and M9 use cut pitches 
 kit's rules need. Signals route on M1 to M7.
 
 Static IR drop is budgeted at 3% per rail. The sign-off power check adds the SRAMs' power to the cells' power
-from the workload run, with 6 mW per 256x256 macro, 1.5 mW per 256x32 and 1 mW for the 64x28 in release 1.4, and
-with those powers scaled to 1,200 MHz in release 2.1 (Budgets of the two periods).
+from the workload run, with 6 mW per 256x256 macro, 1.5 mW per 256x32 and 1 mW for the 64x28 in release 1.5, and
+with those powers scaled to 1,200 MHz in release 2.2 (Budgets of the two periods).
 
 Clocks
 ------
@@ -87,11 +87,11 @@ and fall pass through the same inverting stages.
 Target              core_clk                link                 Note
 =================== ======================= ==================== =============================================
 Insertion delay     350 ps                  420 ps               mean at SS to the domain's flip-flops
-Insertion tolerance 14.1 ps (1.4),          8 ps early,          derived below
-                    12.5 ps (2.1)           35.3 ps late
+Insertion tolerance 14.1 ps (1.5),          8 ps early,          derived below
+                    12.5 ps (2.2)           35.3 ps late
 Skew                80 ps                   80 ps                per domain and mode, over flip-flops
-Setup uncertainty   28.2 ps (1.4),          70.6 / 141.2 ps      3% of the period
-                    25.0 ps (2.1)
+Setup uncertainty   28.2 ps (1.5),          70.6 / 141.2 ps      3% of the period
+                    25.0 ps (2.2)
 Hold uncertainty    8 ps                    8 ps
 Duty-cycle          none                    2 ps at 425 MHz,     distortion from the link pins to the link
 distortion                                  5 ps at 212.5 MHz    root, every corner, derived below
@@ -194,13 +194,13 @@ Scan
 
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after a first global
 placement. Every chain holds at most 2,000 flip-flops of one domain. With a tenth in reserve, the 15-lane netlist
-of releases 1.4 and 2.1 needs four core chains, three link chains and one mgmt chain. Both releases give the
+of releases 1.5 and 2.2 needs four core chains, three link chains and one mgmt chain. Both releases give the
 figures below (``scan_chains.txt`` in ``build/fcp_release14`` and ``build/fcp1200_release21``).
 
 ======= ======== ======= =============================================
 Chains  Domain   Flops   Length
 ======= ======== ======= =============================================
-0 to 3  core     5,642   1,411 or 1,409
+0 to 3  core     6,673   1,669 or 1,666
 4 to 6  link     4,951   1,651 or 1,649
 7       mgmt     63      63
 ======= ======== ======= =============================================
@@ -215,16 +215,16 @@ stay off the chains, because a shift through them would stop the link clock or r
 Layout stages
 -------------
 
-Releases 1.4 and 2.1 are built from the frozen RTL with ``eco/rtl.patch``, ``eco/eco2_rtl.patch``,
-``eco/eco3_link_rtl.patch``, ``eco/eco3_rate_rtl.patch`` and ``eco/eco3_output_rtl.patch`` applied in that order
-to a copy. ``flow/releases.mk`` runs the same stages for both, from ``flow/fcp1200.mk``, with the build folder,
+Releases 1.5 and 2.2 are built from the frozen RTL with ``eco/rtl.patch``, ``eco/eco2_rtl.patch``,
+``eco/eco3_link_rtl.patch``, ``eco/eco3_rate_rtl.patch``, ``eco/eco3_output_rtl.patch`` and
+``eco/eco4_forward_rtl.patch`` applied in that order to a copy. ``flow/releases.mk`` runs the same stages for both, from ``flow/fcp1200.mk``, with the build folder,
 constraints and core clock of each.
 
 ======= =========== ============================= ========================== =================================
 Release core_clk    Build folder                  Constraints                Sign-off configuration
 ======= =========== ============================= ========================== =================================
-1.4     941.18 ps   ``build/fcp_release14``       ``constraints/``           ``signoff/fcp_release14.toml``
-2.1     833.33 ps   ``build/fcp1200_release21``   ``constraints/fcp1200/``   ``signoff/fcp1200_release21.toml``
+1.5     941.18 ps   ``build/fcp_release14``       ``constraints/``           ``signoff/fcp_release14.toml``
+2.2     833.33 ps   ``build/fcp1200_release21``   ``constraints/fcp1200/``   ``signoff/fcp1200_release21.toml``
 ======= =========== ============================= ========================== =================================
 
 Each layout stage runs inside ``flow/grade.tcl``, which has the stage read the release's file wherever it reads
@@ -310,7 +310,7 @@ The budgets are derived below for both periods by the same method. The SRAM rows
 typical-only view with its 10% derate, so they are estimates.
 
 =================================== ================================== ==================================
-Item                                941.18 ps (release 1.4)            833.33 ps (release 2.1)
+Item                                941.18 ps (release 1.5)            833.33 ps (release 2.2)
 =================================== ================================== ==================================
 Setup uncertainty, 3%               28.2 ps                            25.0 ps
 Crossing bound, one core period     941 ps                             833 ps
@@ -325,17 +325,17 @@ Link duty-cycle distortion          2 ps ``lnk64_clk``, 5 ps           2 ps ``ln
 Macro power for static IR drop      6, 1.5 and 1 mW                    6.78, 1.70 and 1.13 mW
 =================================== ================================== ==================================
 
-The crossbar's 470 ps outside is the same in both grades, so release 2.1 keeps 338 ps of the period where release
-1.4 keeps 443 ps. Its output registers and its ``xbar_ready`` register must then stand within about 15 um of
+The crossbar's 470 ps outside is the same in both grades, so release 2.2 keeps 338 ps of the period where release
+1.5 keeps 443 ps. Its output registers and its ``xbar_ready`` register must then stand within about 15 um of
 their pins, and ``xbar_ready`` must reach the output register through one or two gates.
 
 The SRAMs' read access is 218 ps in their view, 239.8 ps with the derate. What is left carries the read data
 through the 2:1 pair select and the channel's wires to the pair register, and the SRAM clock adds its lead over
 the registers. The same lead is lost on the paths into the SRAMs, so the address, enables and write data have the
 period less the uncertainty, the SRAMs' 50 ps setup time and the lead. The clock tree stage aims the SRAM clock
-pins 70 ps ahead of the core mean. On the final layouts at SS they lead the core mean by 62 to 93 ps in release
-1.4 and by 56 to 86 ps in release 2.1 (``6_2_eco.txt``), which leaves the bank inputs 770 to 801 ps and
-672 to 702 ps.
+pins 70 ps ahead of the core mean. On the final layouts at SS they lead the core mean by 80 to 110 ps in release
+1.5 and by 59 to 117 ps in release 2.2 (``6_2_eco.txt``), which leaves the bank inputs 753 to 783 ps and
+641 to 699 ps.
 
 The macro powers for the static IR drop scale with the core clock, by 1,200 / 1,062.5 = 1.129, and are rounded
 up. The drop stays limited to 3% per rail.
@@ -392,14 +392,14 @@ group nearest to the cone register that is furthest from one, and out of another
 furthest logic cell, and passes only when both copies are refused.
 
 =================================== ================ ================
-Final DEF (``6_2_eco.def``)         Release 1.4      Release 2.1
+Final DEF (``6_2_eco.def``)         Release 1.5      Release 2.2
 =================================== ================ ================
-Standard cells (no taps, fill)      56,105           56,111
-of them SLVT                        869 (1.55%)      2,916 (5.20%)
-Spare cells                         924 (1.65%)      989 (1.76%)
-Groups, of them fast                88, 44           94, 49
-Largest distance, logic cell        23.92 um         22.11 um
-Largest distance, cone register     8.61 um          8.61 um
+Standard cells (no taps, fill)      66,247           67,851
+of them SLVT                        1,841 (2.78%)    6,621 (9.76%)
+Spare cells                         1,144 (1.73%)    1,222 (1.80%)
+Groups, of them fast                108, 64          115, 72
+Largest distance, logic cell        21.84 um         21.79 um
+Largest distance, cone register     8.91 um          8.86 um
 =================================== ================ ================
 
 Make targets
@@ -415,21 +415,21 @@ Target                          What it does
 ``make release14-ci``           the lock on the release's configuration, then the flow through global placement
 ``make release21-ci``           with the constraint check, equivalence, ``signoff --early``, the floorplan check
                                 and the spare cells
-``make signoff-1.4``            the release's layout and views, the sign-off command on its configuration, then
-``make signoff-2.1``            the release's checks; ``make signoff`` runs both
+``make signoff-1.5``            the release's layout and views, the sign-off command on its configuration, then
+``make signoff-2.2``            the release's checks; ``make signoff`` runs both
 ``make checks-release14``       the project's checks on the release's final layout: scan shift and capture,
 ``make checks-release21``       four-state reset, SLVT share, chains, the rate switch on the release's netlist,
                                 insertion delay, skew and link duty cycle against the release's targets, the link
                                 stage, the spare cells and the places table
 ``make check-views``            the views of both releases read back and compared with their blocks, and the
-                                abstracts of releases 1.2, 1.4 and 2.1 compared
+                                abstracts of releases 1.2, 1.5 and 2.2 compared
 =============================== ==================================================================================
 
 ``make check-clocks-1200-fails``, ``make check-link-stage-fails`` and ``make check-spares-fails`` show each check
-refusing a doctored copy: a core tree 14 ps late against the 12.5 ps of release 2.1, a link tree 10 ps early, a 64GFC input NAND moved by one site, and a layout without one spare group. The measured insertion
+refusing a doctored copy: a core tree 14 ps late against the 12.5 ps of release 2.2, a link tree 10 ps early, a 64GFC input NAND moved by one site, and a layout without one spare group. The measured insertion
 delays and skew of both releases are given in the integration notes, Clocks, and their sign-off runs, with the
 final slacks, the duty-cycle distortion and the sign-off run's own clock arrivals, in
-``runs/signoff_release14.rst`` and ``runs/signoff_release21.rst``.
+``runs/signoff_release15.rst`` and ``runs/signoff_release22.rst``.
 
 Earlier releases
 ----------------
@@ -438,7 +438,7 @@ Release 1.2 is release 1.1's routed layout with one functional ECO (``make eco1`
 applies ``eco/rtl.patch`` to a copy of the frozen RTL, carries the changed logic into the signed-off database
 with every other cell locked (``scripts/eco_netlist.py``, ``flow/eco1.tcl``) and is signed off on
 ``signoff/fcp_eco1.toml``. Its final DEF is the reference for the abstract and the link clock stage of releases
-1.4 and 2.1, so ``make signoff`` builds releases 1.1 and 1.2 first. Release 1.3, a second ECO on release 1.2's
-database (``make eco2``, ``flow/eco2.mk``), and release 2.0, the first layout of the 1,200 MHz grade
+1.5 and 2.2, so ``make signoff`` builds releases 1.1 and 1.2 first. Release 1.3, a second ECO on release 1.2's
+database (``make eco2``, ``flow/eco2.mk``), releases 1.4 and 2.1 (``02d7743``), and release 2.0, the first layout of the 1,200 MHz grade
 (``make signoff-1200`` in ``build/fcp1200``), are superseded. Their scripts stay in the tree, outside
 ``make signoff`` and CI, and the README names the commits at which they run.

@@ -1,4 +1,4 @@
-# Releases 1.4 and 2.1: both speed grades laid out anew from one set of sources
+# Releases 1.5 and 2.2: both speed grades laid out anew from one set of sources
 
 # The frozen RTL with ECO 1's and ECO 2's patches, the repairs of the link path, the rate mux and the crossbar
 # output of releases 1.4 and 2.1, and the forwarder's held bank writes and late closing writes of releases 1.5 and
@@ -16,7 +16,7 @@ release14-prior-source:
 
 # Each grade runs the 1,200 MHz grade's stages (release 1.2's floorplan, pins, power grid and link stage, with
 # its own placement, clock trees, spares, routing and repair) with its build folder, constraints and clock.
-# Release 1.4 reads the base grade's constraints, with its own two functional modes in constraints/release14.
+# Release 1.5 reads the base grade's constraints, with its own two functional modes in constraints/release14.
 RELEASE14_BUILD := build/fcp_release14
 
 # The timing ECO repairs hold paths under 10 ps on the flow's extraction, since the sign-off command's read the
@@ -130,7 +130,7 @@ check-views:
 	$(RELEASE21_MAKE) check-views-1200
 	cmp $(RELEASE14_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
 	cmp $(RELEASE21_BUILD)/views/fcp_top.lef $(ECO_BUILD)/views/fcp_top.lef
-	@echo "check-views: releases 1.2, 1.4 and 2.1 have the same abstract"
+	@echo "check-views: releases 1.2, 1.5 and 2.2 have the same abstract"
 
 check-views-fails:
 	$(RELEASE14_MAKE) check-views-fails-1200

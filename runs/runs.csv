@@ -94,3 +94,6 @@ trial21_trim,2026-12-22,6_2_eco,28.1,0,18.1,,0,,"flow of db0053e on release 2.1'
 release14_signoff2,2026-12-22,6_2_eco,17.8,0,16.7,,0,,"02d7743: SIGNOFF PASS fcp_release14 (29 checks, record written) and with --release (30 checks); 60714 cells; 62.5 mW; IR 1.90%; core 350.8 ps; every project check passes (release.rst)"
 release21_signoff2,2026-12-22,6_2_eco,26.2,0,16.1,,0,,"02d7743: SIGNOFF PASS fcp1200_release21 (29 checks, record written) and with --release (30 checks); 60746 cells; 70.3 mW; IR 2.14%; core 350.9 ps; every project check passes (release.rst)"
 ci_02d7743,2026-12-22,3_3_place_global,,,,,,,"02d7743: .ci/run in a clean clone with an empty HOME: exit 0, 13 min 56 s (release.rst)"
+release22_first,2026-12-22,6_2_eco,-3.6,-12.0,,,,,"1d18b91: flow +1.1 ps after the timing ECO; signoff --only slack: 9 endpoints from xbar_ready to the output register (forward_repairs.rst)"
+release22_setup_floor,2026-12-22,6_2_eco,5.3,0,13.6,,0,10129.4,"087978e: timing ECO with a 10 ps setup floor, flow +9.5 ps; signoff --record SIGNOFF PASS (29 checks), 67851 cells, 73.3 mW, IR 2.15% (signoff_release22.rst)"
+release15_record,2026-12-22,6_2_eco,29.4,0,17.3,,0,9958.6,"087978e: signoff --record SIGNOFF PASS (29 checks), 66247 cells, 64.7 mW, IR 1.91%, core 354.7 ps; every project check passes (signoff_release15.rst)"

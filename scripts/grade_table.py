@@ -189,8 +189,8 @@ def main():
         parser.add_argument(f"--{prefix}-clocks", required=True)
         parser.add_argument(f"--{prefix}-spares")
     parser.add_argument("--run", required=True, help="the runs that made the reports, named in the table's heading")
-    parser.add_argument("--base-release", default="1.4", help="release of the 1,062.5 MHz grade")
-    parser.add_argument("--grade-release", default="2.1", help="release of the 1,200 MHz grade")
+    parser.add_argument("--base-release", default="1.5", help="release of the 1,062.5 MHz grade")
+    parser.add_argument("--grade-release", default="2.2", help="release of the 1,200 MHz grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
