@@ -32,17 +32,18 @@ model that fails a run on any core edge with ``xbar_valid`` at 0 while a lane ha
 core cycles and a unit stored for 5 link plus 12 core cycles. ``make release-runs`` ran them through the sign-off
 command's bench check at 1d18b91:
 
-================ ======================================================== ==========================
-Run              Release 1.4's RTL at 941.18 ps                           Release 1.5, release 2.2
-================ ======================================================== ==========================
-``unit_slots``   fails: ``xbar_valid`` fell 7 times for 14 core cycles in pass, pass
+================ ========================================================= ========================
+Run              Release 1.4's RTL at 941.18 ps                            Releases 1.5 and 2.2
+================ ========================================================= ========================
+``unit_slots``   fails: ``xbar_valid`` fell 7 times for 14 core cycles in  pass, pass
                  120 releases, each after lane 7's beat with lanes 8 to 10
                  ready
 ``queued_short`` fails: ``xbar_valid`` fell 10 times for 40 core cycles in pass, pass
                  40 releases, with lane 14's next frame stored
-================ ======================================================== ==========================
+================ ========================================================= ========================
 
-At 833.33 ps both runs pass on release 1.4's RTL as well, so they show the faults only at 941.18 ps. The same
+In simulator runs outside ``make release-runs``, both runs also passed on release 1.4's RTL at 833.33 ps, so they
+show the faults only at 941.18 ps. The same
 release run passed every earlier run on release 1.5 and release 2.2 (57 outcomes, 0 unlike the expected).
 
 Unit benches and proofs

@@ -1,6 +1,42 @@
 Release runs
 ============
 
+Releases 1.5 and 2.2
+--------------------
+
+The layouts of releases 1.5 and 2.2 were made in the working build from ``1d18b91``'s sources, and their timing
+ECO stages ran again with the setup floor of ``087978e`` (``runs/forward_repairs.rst``).
+``make signoff-1.5 SIGNOFF_ARGS=--record`` and ``make signoff-2.2 SIGNOFF_ARGS=--record`` then ran one after the
+other in that build, gave ``SIGNOFF PASS`` on both configurations (29 checks each) and wrote their figures into
+``runs/signoff.csv``, and every project check passed after each (``runs/signoff_release15.rst``,
+``runs/signoff_release22.rst``). ``make release-runs`` passed in the same build with the bench of ``5fd35d4``
+(57 outcomes as expected, the two new runs failing on release 1.4's RTL), ``make release-runs-fails`` refused
+release 1.3's RTL, and ``make prove-buffer-four``, ``make prove-buffer-four-fails`` and
+``make prove-room-release14`` passed.
+
+The release run was made at ``b91c19a`` in a clean clone with a link to the locked files beside it, so that the lock
+was compared. Its build folder was seeded with the working build's folders of the frozen chain and both grades
+(``build/fcp``, ``build/fcp_eco1``, ``build/fcp_release14``, ``build/fcp1200_release21``), which the same committed
+scripts had made, and make skipped every layout stage whose inputs were unchanged. ``make -j2 signoff
+SIGNOFF_ARGS=--release`` ran from 22:30 to 23:40:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_release14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcp1200_release21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check compared the locked files (0 of 44 missing or changed), and the record check found all 24 figures of
+each within their bounds of the ``--record`` runs. Every project check of ``make checks-release14`` and
+``make checks-release21`` passed after its sign-off, and ``make signoff`` exited 0. At a release the extra bench is
+not counted, and the mutants and coverage bars held on the design's own bench alone: 29 of 30 and 15 of 20 mutants,
+95.6% of lines and 94.6% of branches on release 1.5, and 28 of 30 and 15 of 20, 95.0% and 94.0% on release 2.2
+(survivors in ``tb/README.rst``). ``make grade-table`` then wrote ``runs/grades.rst`` from these reports.
+``make views`` and ``make check-views`` passed in the working build on the same layouts; they were not run in the
+release clone.
+
+CI (``.ci/run`` with an empty ``HOME``) passed at ``b91c19a`` in another clean clone while the release run went on
+(exit 0, 19 minutes 39 seconds, with both on the machine).
+
 Releases 1.4 and 2.1
 --------------------
 

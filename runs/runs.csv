@@ -97,3 +97,5 @@ ci_02d7743,2026-12-22,3_3_place_global,,,,,,,"02d7743: .ci/run in a clean clone 
 release22_first,2026-12-22,6_2_eco,-3.6,-12.0,,,,,"1d18b91: flow +1.1 ps after the timing ECO; signoff --only slack: 9 endpoints from xbar_ready to the output register (forward_repairs.rst)"
 release22_setup_floor,2026-12-22,6_2_eco,5.3,0,13.6,,0,10129.4,"087978e: timing ECO with a 10 ps setup floor, flow +9.5 ps; signoff --record SIGNOFF PASS (29 checks), 67851 cells, 73.3 mW, IR 2.15% (signoff_release22.rst)"
 release15_record,2026-12-22,6_2_eco,29.4,0,17.3,,0,9958.6,"087978e: signoff --record SIGNOFF PASS (29 checks), 66247 cells, 64.7 mW, IR 1.91%, core 354.7 ps; every project check passes (signoff_release15.rst)"
+release_b91c19a,2026-12-22,6_2_eco,,,,,0,,"b91c19a: make -j2 signoff SIGNOFF_ARGS=--release in a clean clone: SIGNOFF PASS on both (30 checks each), record 24 of 24, every project check passes (release.rst)"
+ci_b91c19a,2026-12-22,3_3_place_global,,,,,,,"b91c19a: .ci/run in a clean clone with an empty HOME: exit 0, 19 min 39 s beside the release run (release.rst)"
