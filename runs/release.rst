@@ -37,6 +37,9 @@ release clone.
 CI (``.ci/run`` with an empty ``HOME``) passed at ``b91c19a`` in another clean clone while the release run went on
 (exit 0, 19 minutes 39 seconds, with both on the machine).
 
+The commits after ``b91c19a`` change documents and run records, the release names in the grade table's headings,
+and a comment and a message in ``flow/releases.mk``; no stage's inputs.
+
 Releases 1.4 and 2.1
 --------------------
 
